@@ -11,6 +11,7 @@ include tb/tb.mk
 include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
+include flow/views.mk
 
 # Landing checks
 # The RTL checks of the sign-off tool, the bench's own negative run, and the

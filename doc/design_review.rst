@@ -3,8 +3,10 @@ bpu design review
 
 The plan was reviewed before design work by working concrete cases through
 it and recomputing its budgets. The first review found R1 to R11, and a
-second review of the fixed plan found S1 to S5. Every case is settled, and
-each row names the test or run that keeps it settled.
+second review of the fixed plan found S1 to S5. The first full sign-off run
+of the routed block then showed four cases in the plan itself, C1 to C4.
+Every case is settled, and each row names the test or run that keeps it
+settled.
 
 .. list-table::
    :header-rows: 1
@@ -145,3 +147,45 @@ each row names the test or run that keeps it settled.
        latency with no position taken and no low margin, and retires are
        accepted and dropped.
      - ``enable`` run
+   * - C1
+     - The die was 232.74 x 156.60 um, width 1.486 times height, because
+       the margin was the same on all four sides of a 1.5 core. The
+       floorplan check allowed 1% on the ratio and hid it.
+     - moderate
+     - The core stays as frozen and the east and west margins grow to
+       3.24 um, so the die is 234.90 x 156.60 um, exactly 1.5. The check
+       holds the die's ratio to the database unit.
+     - ``check-floorplan``, and ``check-floorplan-negative`` with the old
+       outline planted
+   * - C2
+     - The project's clock check took each register's arrival midway
+       between early and late on its own extraction, so its latest
+       arrival (260 ps) lay below sign-off's mean (307 ps) of the same
+       tree, and it could not stand for the 350 ps and 80 ps targets.
+     - moderate
+     - Insertion is the latest late arrival at a ``core_clk`` register at
+       SS with the 5% derate, on sign-off's own parasitics, and skew the
+       latest minus the earliest. SRAM clock pins are listed apart.
+     - ``clock_tree`` check and its negative run
+   * - C3
+     - The 53 ps kept on the history loop is meant for a metal ECO after
+       first silicon, but the layout had no cells that such an ECO could
+       wire in.
+     - moderate
+     - 64 spare gates of the loop's kinds, each with its own tie cell, are
+       placed beside the index registers, beside the global history and
+       along the logic band.
+     - placement report of the spare groups, and the sign-off run on the
+       layout that holds them
+   * - C4
+     - The ECO stage could only swap Vt twins, because its incremental
+       detailed route took up every net of the block (986,330 violations
+       after a third of its first round). Neither the last timing misses
+       of a run nor a metal ECO after release could add a cell.
+     - moderate
+     - The ECO stage reads its own extraction, repairs with buffers,
+       sizing and swaps, legalizes with every other cell locked, destroys
+       the wires of the touched nets only, and routes them by incremental
+       global and detailed routing.
+     - ECO report of the layout run, with cells added, nets rerouted, run
+       time and slack before and after

@@ -328,10 +328,13 @@ gives the range that we plan for.
 
 At RTL freeze the netlist has 6,161.8 um2 of standard cells, so the core is
 (6,161.8 + 12,640.3) / 0.54 = 34,818.8 um2. Snapped to 564 rows and 4,230
-sites it is 228.42 x 152.28 um (54.05%), and with a 2.16 um margin on each
-side the die is 232.74 x 156.60 um, or 36,447.1 um2. The pair channels are
-then 17.32 um wide and the single channel beside the local history SRAM
-8.66 um.
+sites it is 228.42 x 152.28 um (54.05%). The die is what chip integration
+places, so it is the die whose width is exactly 1.5 times its height. With
+a 2.16 um margin north and south the die is 156.60 um high, so it is
+234.90 um wide, which leaves 3.24 um east and west (60 sites). The die is
+then 234.90 x 156.60 um, or 36,785.3 um2. The pair channels are 17.32 um
+wide and the single channel beside the local history SRAM 8.66 um. The
+floorplan check holds the die's ratio to the database unit.
 
 .. list-table::
    :header-rows: 1
@@ -540,9 +543,23 @@ unit. The tree is therefore built from SLVT buffers (a few hundred cells),
 and the 77 clock gates are swapped for ``ICGx2_ASAP7_75t_SL`` before it is
 built. Skew must stay at
 or under 80 ps. The trunk is common to every sink, so the skew comes only
-from the tree below the centre. The project's clock script measures
-insertion and skew on the routed design at SS, over every sink including the
-SRAM clock pins.
+from the tree below the centre.
+
+Insertion and skew are measured one way throughout. On the parasitics that
+the sign-off command extracts from the routed block, at SS with the SDC's
+5% late derate and the driving cell at the ``core_clk`` pin, the insertion
+delay is the latest arrival at the clock pin of any ``core_clk`` register,
+and the skew is that latest arrival minus the earliest. Clock gates are not
+registers here, and the SRAM clock pins are listed apart with their offset
+from the register mean, because they are hung ahead of the registers on
+purpose (see below). Sign-off's own skew and mean arrival use its own
+definitions, and the run records compare the two.
+
+Leaf clusters hold at most 12 sinks within 30 um. The tree builder's
+default clusters of up to 20 sinks and 50 um left one BUFx12f leaf with 18
+flops over 45 x 21 um at 61.9 ps of clock slew at TT, over the kit's 60 ps.
+Single clock pins are not buffered after the tree, since such buffers
+unbalance the leaves.
 
 Hold at the SRAM pins
 ~~~~~~~~~~~~~~~~~~~~~
@@ -562,7 +579,8 @@ SRAM on the nearest net of the ungated tree that arrives 20 to 60 ps ahead
 of the registers' mean and adds a buffer at the clock pin. That turns 20 ps of
 unfavourable skew into 25 ps of help and leaves about one buffer an input.
 Stage 3 gives up 25 ps of its 771 ps room and stage 4 gains the same. The
-offset counts inside the 80 ps skew limit.
+clock check lists the SRAM pins apart from the registers, with their offset
+from the register mean.
 
 Register port clock
 ~~~~~~~~~~~~~~~~~~~
@@ -592,10 +610,20 @@ Power
 
 The grid has M1 and M2 rails under the cell rows, M5 and M6 straps that
 also cross the SRAMs and land on their M4 supply stripes, and an M8 and M9
-mesh. The M9 straps are the block's supply pins. The M5 straps reach the
-M8 mesh through via stacks of six cut rows, because a stack as tall as the
-1.6 um M8 strap leaves M6 and M7 pads wider than the deck's 640 nm
-maximum (M6.W.2).
+mesh. The M9 straps (1.6 um every 19.2 um) are the block's supply pins. A
+stack from an M5 strap to M8 can hold at most six rows of cuts, because a
+taller stack leaves M6 and M7 pads wider than the deck's 640 nm maximum
+(M6.W.2). The M8 straps are therefore 0.48 um wide, a width that a
+six-row stack fills, and come every 6.4 um, three times as often as the
+M9 straps. Each M5 strap then meets an M8 strap of its net every 6.4 um
+with a full stack. With 1.6 um M8 straps every 19.2 um the stacks were cut
+to six rows and the drop rose from 1.40% to 2.38%.
+
+The SRAM row draws about half of the power. Each 16.72 um SRAM gets four
+pairs of M5 straps (every 4.18 um) onto its M4 rails, twice the count of
+the first grid, and each of them meets the dense M8 straps with stacks.
+The M6 straps over the SRAMs stay sparse, which leaves M6 and M7 there to
+the read bus.
 
 The static drop must stay within 2% on each rail. At 0.63 V that is
 12.6 mV. The analysis takes the workload run's power plus 4 mW for each
@@ -647,6 +675,68 @@ the chains are stitched again after the trees, leaf net by leaf net: the
 core flops are cut into fifteen strips of equal length by the height of
 their leaf's centre, and each chain runs east through the lower leaves of
 its strip and back west through the upper ones.
+
+
+Metal ECOs
+----------
+
+Spare gates
+~~~~~~~~~~~
+
+The 53 ps kept on the history loop is there for a metal-only ECO after
+first silicon, and such an ECO needs cells to wire in. The loop is built
+from XORs (the fold and the hash), AND-OR muxes (the restore mux and the
+fold select), NAND and NOR select logic, and buffers on its wider nets. A
+fix that adds a term to the fold, a mux leg or a gate on the select, or
+that splits a load, takes one or two of each kind. So one spare set is
+one each of ``XOR2x2``, ``XNOR2x2``, ``AO22x2``, ``AOI22x1``, ``NAND2x2``,
+``NOR2x2``, ``INVx2`` and ``BUFx4``, all SLVT, because a spare on the loop
+must be at least as fast as the cells around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - place
+     - sets
+     - gates
+   * - ``index``
+     - centre of the index registers
+     - 2
+     - 16
+   * - ``history``
+     - centre of the global history registers
+     - 2
+     - 16
+   * - ``band0`` to ``band3``
+     - middle of the logic band, at 1/8, 3/8, 5/8 and 7/8 of its width
+     - 1 each
+     - 32
+
+That is 64 spare gates, about 0.2% of the cells. Each gate has its own
+tie cell, which holds every input low, and its output is open. The flow
+places them after global placement, before repair, so legalization makes
+room for them, and marks gates, ties and tie nets do-not-touch.
+
+A metal ECO on the loop goes as follows. The changed logic is synthesized
+and compared with the netlist to find the gates to add. Each is taken from
+the nearest group (the ``index`` group for the fold and hash, the
+``history`` group for the shift and restore), its tie net is cut, and its
+inputs and output are wired to the loop's nets on M2 to M7. Only the
+wires of the touched nets are destroyed and routed again, as in the ECO
+stage below, so every base layer and every other wire stays as it was.
+
+Timing ECO
+~~~~~~~~~~
+
+The last misses of a layout run are fixed on the routed database. The ECO
+stage reads the sign-off-style extraction of that database, repairs slew,
+setup and hold with buffers, sizing and Vt swaps, and legalizes the new and
+resized cells with every other cell locked. It then destroys the wires of
+every net whose pins changed or moved, and routes those nets alone by
+incremental global routing and detailed routing. A Vt twin keeps every pin
+where it was, so a swap needs no new wire. The same stage serves a
+metal-only ECO after release, with the spare gates in place of new cells.
 
 
 Verification

@@ -4,6 +4,11 @@
 # SLVT buffers and gates keep the insertion delay under 350 ps.
 CLOCK_VT      := SL
 CLOCK_GATE_CELL := ICGx2_ASAP7_75t_SL
+# Leaf clusters: at most 12 sinks within 30 um. The tree builder's own
+# clusters (up to 20 sinks, 50 um) left one BUFx12f leaf with 18 flops over
+# 45 x 21 um at 61.9 ps of clock slew at TT after routing.
+CTS_CLUSTER_SIZE     := 12
+CTS_CLUSTER_DIAMETER := 30
 
 # Routing
 # Repair at global route keeps margins for the extraction after detailed
@@ -15,9 +20,11 @@ ROUTE_CAP_MARGIN   := 10
 DROUTE_END_ITER    := 30
 
 # ECO
-# Vt swaps on the routed design, with margins over sign-off's limits for the
+# Repair on the routed design with its extraction: buffers, sizing and Vt
+# swaps, routed in place, with margins over sign-off's limits for the
 # difference between the two extractions.
 ECO_SETUP_MARGIN := 20
+ECO_HOLD_MARGIN  := 12
 ECO_MAX_SLEW     := 300
 
 # Finish and stream
@@ -30,11 +37,12 @@ KLAYOUT       ?= klayout
 
 # Hand-off and checks
 VIEWS_DIR     := build/views
+SIGNOFF_DIR   := build/signoff/bpu
 CHECK_DIR     := $(FLOW_DIR)/checks
 FINAL         := 7_eco
 
-export ECO_SETUP_MARGIN ECO_MAX_SLEW ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN DROUTE_END_ITER
-export CLOCK_VT CLOCK_GATE_CELL FILL_CELLS RCX_RULES KLAYOUT_TECH STREAM_SCRIPT GDS_FILES KLAYOUT VIEWS_DIR CHECK_DIR PLATFORM_DIR
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MAX_SLEW ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN DROUTE_END_ITER
+export CLOCK_VT CLOCK_GATE_CELL CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER FILL_CELLS RCX_RULES KLAYOUT_TECH STREAM_SCRIPT GDS_FILES KLAYOUT VIEWS_DIR CHECK_DIR PLATFORM_DIR
 
 .PHONY: picture tree cts grt route final gds eco views checks signoff
 
@@ -48,7 +56,7 @@ eco:   $(FLOW_DIR)/$(FINAL).odb
 
 # Clock trees
 $(FLOW_DIR)/4_1_cts.md5: $(FLOW_DIR)/3_3_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/scan_reorder.tcl $(SDC_FILES),$(CLOCK_VT) $(CLOCK_GATE_CELL) $(SCAN_CHAINS) $(SYNC_FIRST_PATTERN))
+	$(call stamp,$< flow/cts.tcl flow/scan_reorder.tcl $(SDC_FILES),$(CLOCK_VT) $(CLOCK_GATE_CELL) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SCAN_CHAINS) $(SYNC_FIRST_PATTERN))
 
 $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/4_1_cts.md5 | $(KIT_LIBS)
 	$(call run_tool,4_1_cts,$(OPENROAD) flow/cts.tcl)
@@ -87,19 +95,20 @@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR
 
 # Timing ECO on the routed design, then filler and GDS again
 $(FLOW_DIR)/$(FINAL).md5: $(FLOW_DIR)/6_final.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/finish.tcl $(SDC_FILES),$(ECO_SETUP_MARGIN) $(ECO_MAX_SLEW) $(FILL_CELLS))
+	$(call stamp,$< flow/eco.tcl flow/finish.tcl $(SDC_FILES),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_SLEW) $(FILL_CELLS) $(SIGNAL_LAYERS) $(DROUTE_END_ITER) $(DONT_USE))
 
 $(addprefix $(FLOW_DIR)/$(FINAL),.odb .def .v .gds) &: $(FLOW_DIR)/$(FINAL).md5 | $(KIT_LIBS)
-	$(call run_tool,7_1_eco,$(OPENROAD) flow/eco.tcl)
+	$(call run_tool,7_0_eco_extract,env ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
+	$(call run_tool,7_1_eco,env ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
 	@cat $(FLOW_DIR)/7_eco.rpt
-	$(call run_tool,7_2_eco_finish,env FINISH_FROM=6_final FINISH_TO=$(FINAL) ECO_SWAPS=$(FLOW_DIR)/7_eco_swaps.txt $(OPENROAD) flow/finish.tcl)
+	$(call run_tool,7_2_eco_finish,env FINISH_FROM=7_1_eco FINISH_TO=$(FINAL) $(OPENROAD) flow/finish.tcl)
 
 # Layout picture, for the run records
 picture: $(FLOW_DIR)/$(FINAL).odb
 	env PICTURE_SOURCE=$(FINAL) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
 # Hand-off views from the design after the ECO
-VIEWS := $(addprefix $(VIEWS_DIR)/bpu,.lef .v .sdc _model.sdc _ss.spef _ff.spef .gds)
+VIEWS := $(addprefix $(VIEWS_DIR)/bpu,.lef .v .sdc _shift.sdc _model.sdc _ss.spef _ff.spef .gds)
 
 views: $(VIEWS) $(VIEWS_DIR)/bpu_ss.lib $(VIEWS_DIR)/bpu_ff.lib $(VIEWS_DIR)/bpu_scan_chains.txt
 
@@ -127,7 +136,7 @@ endef
 CHECK_NAMES := clock_tree vt_share utilization history_loop scan_shift reset_x
 CHECK_ENV   := env CHECK_ODB=$(FLOW_DIR)/$(FINAL).odb CHECK_NETLIST=$(abspath $(FLOW_DIR)/$(FINAL).v) \
   CHECK_FLOORPLAN=$(FLOW_DIR)/2_1_floorplan.odb SCAN_CHAINS=$(abspath $(FLOW_DIR)/4_cts_scan_chains.txt) \
-  CHECK_DIR=$(abspath $(CHECK_DIR))
+  CHECK_DIR=$(abspath $(CHECK_DIR)) CHECK_SPEF_DIR=$(abspath $(SIGNOFF_DIR)/parasitics)
 
 checks: $(addprefix $(FLOW_DIR)/$(FINAL),.odb .v) | $(KIT_LIBS)
 	@mkdir -p $(CHECK_DIR)
@@ -142,7 +151,10 @@ checks: $(addprefix $(FLOW_DIR)/$(FINAL),.odb .v) | $(KIT_LIBS)
 # Full rebuild, sign-off and own checks
 # The build starts from nothing so that no output of an older run is signed
 # off. The own checks run even when sign-off fails.
+# SIGNOFF_ARGS passes --record after a change that moves the recorded figures.
+SIGNOFF_ARGS ?=
+
 signoff:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
 	$(MAKE) views
-	status=0; signoff run signoff/bpu.toml || status=1; $(MAKE) checks || status=1; exit $$status
+	status=0; signoff run signoff/bpu.toml $(SIGNOFF_ARGS) || status=1; $(MAKE) checks || status=1; exit $$status

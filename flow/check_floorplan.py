@@ -57,6 +57,13 @@ die = block.getDieArea()
 halo = round(float(env["MACRO_HALO"]) * um)
 macros = [i for i in block.getInsts() if i.getMaster().isBlock()]
 
+# Die outline: the die is what chip integration places, and its width is
+# CORE_ASPECT times its height to the database unit, with no tolerance.
+die_aspect = float(env["CORE_ASPECT"])
+check(die.dx() == round(die_aspect * die.dy()),
+      f"die {die.dx() / um:.3f} x {die.dy() / um:.3f} um is not {env['CORE_ASPECT']} x its height "
+      f"(width {die.dx()} dbu against {round(die_aspect * die.dy())})")
+
 # SRAM row
 order = []
 for inst in macros:

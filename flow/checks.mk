@@ -82,7 +82,7 @@ negative-reset_x: $(NEGATIVE_DIR)/reset.v
 	$(call expect_fail,reset_x,env CHECK_NETLIST=$(abspath $<) $(PYTHON) flow/checks/reset_x.py,req_ready unknown at [0-9]* edges$$)
 
 negative-clock_tree: $(NEGATIVE_DIR)/clock_tree.odb
-	$(call expect_fail,clock_tree,env CHECK_ODB=$< $(NEGATIVE_OPENROAD) flow/checks/clock_tree.tcl,core_clk insertion)
+	$(call expect_fail,clock_tree,env CHECK_ODB=$< CHECK_SPEF_DIR=$(abspath $(SIGNOFF_DIR)/parasitics) $(NEGATIVE_OPENROAD) flow/checks/clock_tree.tcl,core_clk insertion)
 
 negative-history_loop: $(NEGATIVE_DIR)/history_loop.odb
 	$(call expect_fail,history_loop,env CHECK_ODB=$< $(NEGATIVE_OPENROAD) flow/checks/history_loop.tcl,worst setup slack)

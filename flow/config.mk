@@ -66,6 +66,23 @@ SCAN_CHAINS   := 16
 SYNC_FIRST_PATTERN := *.first_stage*
 
 # Placement
+# Slew is repaired at placement 20% under Liberty's limits (the SDC's 320 ps
+# then becomes 256 ps), so that routing does not push a net over it. Hold is
+# repaired to 20 ps at FF in every repair session, for the 4 to 6 ps that a
+# chip's flat timing reads worse than the block alone, and the difference
+# between the flow's and sign-off's extraction.
 PLACE_DENSITY := 0.62
-HOLD_MARGIN   := 10
+PLACE_SLEW_MARGIN := 20
+PLACE_CAP_MARGIN  := 10
+HOLD_MARGIN   := 20
 SETUP_MARGIN  := 0
+
+# Spare gates for metal ECOs (flow/spares.tcl): two sets beside the index
+# registers, two beside the global history, and one set in each of four
+# groups along the logic band
+SPARE_KINDS   := XOR2x2 XNOR2x2 AO22x2 AOI22x1 NAND2x2 NOR2x2 INVx2 BUFx4
+SPARE_VT      := SL
+SPARE_LOOP_SETS := 2
+SPARE_BAND_GROUPS := 4
+SPARE_INDEX_PATTERN := u_history.index*
+SPARE_HISTORY_PATTERN := u_history.global_history*

@@ -66,7 +66,59 @@ clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_$vt \
   -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12f_ASAP7_75t_$vt] \
   -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -apply_ndr none
+
+# Leaf buffers onto their sinks
+# The builder leaves some leaf buffers at their branch point, up to 50 um from
+# the flops that they drive (two BUFx12f leaves of the ungated tree sat on one
+# spot and gave 65 to 71 ps of estimated slew at SS). A leaf buffer that
+# drives registers alone, besides the builder's dummy loads, goes to the
+# centre of its sinks when it is more than 10 um away, so the long wire is the
+# parent's, on a stronger driver.
+set leaves_moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sinks 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    set sink [$term getInst]
+    if {[string match clkload* [$sink getName]]} {
+      continue
+    }
+    if {![string match *DF* [[$sink getMaster] getName]]} {
+      set sinks 0
+      break
+    }
+    set box [$sink getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr sinks
+  }
+  if {!$sinks} {
+    continue
+  }
+  set box [$inst getBBox]
+  set centre_x [expr {round($sum_x / $sinks - [$box getDX] / 2.0)}]
+  set centre_y [expr {round($sum_y / $sinks - [$box getDY] / 2.0)}]
+  if {abs($centre_x - [$box xMin]) + abs($centre_y - [$box yMin]) > 10000} {
+    $inst setLocation $centre_x $centre_y
+    incr leaves_moved
+  }
+}
+detailed_placement
+puts $report "$leaves_moved leaf buffers moved to the centre of their sinks"
 
 # Root buffer beside the core_clk pin
 # The tree builder puts its root buffers at the centre of the sinks, so the
@@ -138,27 +190,23 @@ foreach pin $sram_pins {
 
 estimate_parasitics -placement
 
-# Long leaf wires
-# Some leaf nets of the checkpoint gates spread over 100 um and gave 126 ps of
-# clock slew at TT after routing. Clock wires are buffered every 100 um, which
-# leaves the insertion delay as it was (every 60 um added 50 ps), and the few
-# clock pins still slow get a buffer of their own next to them.
+# Long clock wires
+# Clock wires are buffered every 100 um, which leaves the insertion delay as
+# it was (every 60 um added 50 ps). Leaf slew is set by the leaf clusters
+# above (size and diameter), not by buffers at single clock pins, which
+# unbalanced the leaves.
 repair_clock_nets -max_wire_length 100
-set index 0
-for {set round 0} {$round < 2} {incr round} {
-  estimate_parasitics -placement
-  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
-    if {[get_property $pin slew_max] <= 50} {
-      continue
-    }
-    set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
-    insert_buffer -load_pins $pin -buffer_cell BUFx4_ASAP7_75t_$vt \
-      -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
-      -buffer_name clkslew_$index -net_name clkslew_net_$index
-    incr index
+estimate_parasitics -placement
+set slow_pins 0
+set worst_slew 0.0
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+  set slew [get_property $pin slew_max]
+  set worst_slew [expr {max($worst_slew, $slew)}]
+  if {$slew > 50} {
+    incr slow_pins
   }
 }
-puts $report "$index clock buffers added next to clock pins over 50 ps of slew"
+puts $report [format "register clock pins over 50 ps of estimated slew at SS: %d, worst %.1f ps" $slow_pins $worst_slew]
 unset_dont_use $other_buffers
 
 source flow/scan_reorder.tcl

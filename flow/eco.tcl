@@ -1,9 +1,14 @@
-# Timing ECO on the routed bpu: the last setup and slew misses, by Vt swaps
-# The kit's LVT, RVT and SLVT cells share one layout apart from the implant, so a
-# swap to the SLVT twin keeps every pin and wire where it is and needs no new
-# routing. An incremental detailed route on this block took up every net again
-# (986,330 violations after a third of its first round), so the ECO moves no wire.
+# Timing ECO on the routed bpu: buffers, sizing and Vt swaps, routed in place
+# ECO_STEP=extract: extract the routed database and write its SPEF. Extraction
+#   drops the router's patch wires from the database in memory, so it runs in
+#   a session of its own that writes no database.
+# ECO_STEP=repair: the routed database with that SPEF; slew, setup and hold
+#   repair; the new and changed cells legalized with every other cell locked;
+#   the wires of every net whose pins changed or moved destroyed; incremental
+#   global route and detailed route of those nets only. Then the result is
+#   extracted again for the figures after the ECO.
 set flow_dir $::env(FLOW_DIR)
+set step $::env(ECO_STEP)
 set_thread_count $::env(NUM_THREADS)
 
 # Design and corners
@@ -20,117 +25,169 @@ read_db $flow_dir/6_final.odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
+source $::env(SETRC_TCL)
+
+if {$step eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $flow_dir/7_eco_before.spef
+  exit
+}
 
 # scan_en stays at 0, as in the functional mode of sign-off. The SDFH checks SI
 # whatever scan_en is, so the scan links' hold is timed all the same.
+read_spef -corner ss $flow_dir/7_eco_before.spef
+read_spef -corner ff $flow_dir/7_eco_before.spef
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock M6-M7
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
 
-# Extracted parasitics at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $flow_dir/7_eco.spef
-read_spef -corner ss $flow_dir/7_eco.spef
-read_spef -corner ff $flow_dir/7_eco.spef
-
-proc report_slack_summary {report title} {
-  puts $report "\n$title"
+set block [ord::get_db_block]
+set report [open $flow_dir/7_eco.rpt w]
+proc report_slack_summary {title} {
+  puts $::report "\n$title"
   foreach corner {ss ff} {
-    puts $report [format "%s setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $corner \
+    puts $::report [format "%s setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $corner \
       [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
       [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
   }
-  puts $report [format "slew violations %d, capacitance violations %d" \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  puts $::report [format "slew violations %d, capacitance violations %d (slew limit %s ps)" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $::env(ECO_MAX_SLEW)]
+  flush $::report
 }
-set report [open $flow_dir/7_eco.rpt w]
-report_slack_summary $report "before the ECO"
-
-# The SLVT twin of a cell, if it has the same size
-set db [ord::get_db]
-proc slvt_twin {inst} {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![regexp {^(.*)_ASAP7_75t_(L|R)$} [$master getName] -> base]} {
-    return ""
-  }
-  set twin [$::db findMaster ${base}_ASAP7_75t_SL]
-  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
-    return ""
-  }
-  return $twin
-}
-
-set swapped 0
-set swap_file [open $flow_dir/7_eco_swaps.txt w]
-proc swap {inst} {
-  set twin [slvt_twin $inst]
-  if {$twin eq ""} {
-    return 0
-  }
-  puts $::report "  [$inst getName] [[$inst getMaster] getName] -> [$twin getName]"
-  puts $::swap_file [list [$inst getName] [$twin getName]]
-  $inst swapMaster $twin
-  incr ::swapped
-  return 1
-}
-
-# Slew
-# The driver of every pin over 300 ps of slew takes its SLVT twin. The limit is
-# 320 ps, and the margin covers the difference to sign-off's extraction. The
-# SLVT tie cell, for one, drives the zero metadata bits' buffers harder.
 set_max_transition $::env(ECO_MAX_SLEW) [current_design]
-puts $report "\nslew"
-proc report_lines {command} {
-  set file [file join $::flow_dir 7_eco_scratch.rpt]
-  eval $command > $file
-  set handle [open $file]
-  set lines [split [read $handle] \n]
+report_slack_summary "before the ECO (extracted)"
+set start [clock seconds]
+
+# State before the edits: each instance's master and each net's pins
+proc snapshot {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set names {}
+    foreach term [$net getITerms] {
+      lappend names "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return [list $masters $pins]
+}
+
+remove_fillers
+lassign [snapshot] masters_before pins_before
+global_route -start_incremental
+
+# Repair
+# Slew first, against ECO_MAX_SLEW under the SDC's 320 ps; then setup at SS
+# and hold at FF with margins over sign-off's limits.
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
+set_dont_use [get_lib_cells HB*]
+
+# What changed
+set added {}
+set resized {}
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    lappend added $inst
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    set old [[ord::get_db] findMaster [dict get $masters_before $name]]
+    set new [$inst getMaster]
+    if {[$old getWidth] == [$new getWidth] && [regsub {_ASAP7_75t_\w+$} [$old getName] {} ] eq [regsub {_ASAP7_75t_\w+$} [$new getName] {}]} {
+      # A Vt twin keeps every pin where it was
+      incr swapped
+    } else {
+      lappend resized $inst
+    }
+  }
+}
+set removed 0
+foreach name [dict keys $masters_before] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+
+# Legalize the new and resized cells alone
+set moving [concat $added $resized]
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $moving $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets to reroute: every net whose pins changed, and every net of a new or
+# resized cell
+set touched [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  set names {}
+  foreach term [$net getITerms] {
+    lappend names "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [lsort $names]} {
+    dict set touched $name $net
+  }
+}
+foreach inst $moving {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts $report [format "\nedits: %d cells added, %d resized, %d swapped for a Vt twin, %d removed; %d nets to reroute (%d had wires)" \
+  [llength $added] [llength $resized] $swapped $removed [dict size $touched] $destroyed]
+foreach inst $added {
+  puts $report "  added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach inst $resized {
+  puts $report "  resized [$inst getName] [dict get $masters_before [$inst getName]] -> [[$inst getMaster] getName]"
+}
+flush $report
+
+# Route the touched nets
+global_route -end_incremental -congestion_report_file $flow_dir/7_eco_congestion.rpt
+detailed_route -output_drc $flow_dir/7_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+set drc_lines 0
+if {[file exists $flow_dir/7_eco_drc.rpt]} {
+  set handle [open $flow_dir/7_eco_drc.rpt]
+  set drc_lines [llength [regexp -all -inline {violation type} [read $handle]]]
   close $handle
-  return $lines
 }
-foreach corner {ss ff} {
-  foreach line [report_lines "report_check_types -max_slew -violators -corner $corner"] {
-    if {![regexp {^(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} {
-      continue
-    }
-    if {[catch {get_nets -of_objects [get_pins $name]} net] || ![llength $net]} {
-      continue
-    }
-    foreach driver [get_pins -of_objects $net -filter "direction==output"] {
-      swap [sta::sta_to_db_inst [$driver instance]]
-    }
-  }
-}
+puts $report "router violations after the ECO route: $drc_lines"
+puts $report "ECO run time, repair to route: [expr {[clock seconds] - $start}] s"
+write_db $flow_dir/7_1_eco.odb
 
-# Setup
-# Every cell on a failing path at SS takes its SLVT twin, for up to five rounds.
-puts $report "\nsetup"
-for {set round 0} {$round < 5 && [sta::worst_slack -corner ss -max] < $::env(ECO_SETUP_MARGIN)} {incr round} {
-  set changed 0
-  foreach line [report_lines "report_checks -path_delay max -corner ss -group_path_count 200 -endpoint_path_count 1 -slack_max $::env(ECO_SETUP_MARGIN) -format full"] {
-    if {![regexp {\s(\S+)/\S+ \((\S+)\)$} $line -> name master]} {
-      continue
-    }
-    if {[string match SDFH* $master] || [string match ICG* $master]} {
-      continue
-    }
-    set inst [[ord::get_db_block] findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
-    }
-    if {$inst ne "NULL"} {
-      incr changed [swap $inst]
-    }
-  }
-  if {!$changed} {
-    break
-  }
-}
-
-puts $report "\n$swapped cells swapped for SLVT twins"
-report_slack_summary $report "after the ECO"
+# Figures after the ECO, on a new extraction (after the database is written,
+# since extraction drops the router's patches)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $flow_dir/7_eco_after.spef
+read_spef -corner ss $flow_dir/7_eco_after.spef
+read_spef -corner ff $flow_dir/7_eco_after.spef
+report_slack_summary "after the ECO (extracted)"
 close $report
-
-close $swap_file
-
-# The finish script applies the swaps to the routed database as it was read.
-# This session's database is not written, because extraction has dropped the
-# router's patch wires from it (ten M2 patches were missing from the GDS).

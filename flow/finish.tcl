@@ -5,20 +5,6 @@ set_thread_count $::env(NUM_THREADS)
 
 read_db $flow_dir/$::env(FINISH_FROM).odb
 
-# ECO swaps
-if {[info exists ::env(ECO_SWAPS)]} {
-  remove_fillers
-  set swaps [open $::env(ECO_SWAPS)]
-  foreach line [split [string trim [read $swaps]] \n] {
-    if {$line eq ""} {
-      continue
-    }
-    lassign $line name master
-    [[ord::get_db_block] findInst $name] swapMaster [[ord::get_db] findMaster $master]
-  }
-  close $swaps
-}
-
 # Filler and supplies
 # Plain filler only: decap placed after routing can break spacing to wires.
 filler_placement $::env(FILL_CELLS)

@@ -57,11 +57,27 @@ note [format "  width = %.1f x height = %.2f um, snapped to %d sites of %.3f um 
 note [format "  utilization of the snapped core %.2f%%" \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-set core_x2 [expr {$margin + $core_width}]
+# Die: the north and south margins are CORE_MARGIN, and the east and west
+# margins make the die's width exactly CORE_ASPECT times its height, to the
+# database unit. The core keeps its snapped size.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die_height [expr {$core_height + 2 * $margin}]
+set die_width_dbu [expr {round($aspect * round($die_height * $dbu))}]
+set margin_x_dbu [expr {($die_width_dbu - round($core_width * $dbu)) / 2}]
+set site_dbu [$site getWidth]
+if {$margin_x_dbu < round($margin * $dbu) || ($die_width_dbu - round($core_width * $dbu)) % 2 != 0
+    || $margin_x_dbu % $site_dbu != 0} {
+  error "no site-aligned east and west margin gives a die of width $aspect x height"
+}
+set margin_x [expr {double($margin_x_dbu) / $dbu}]
+note [format "  die %.3f x %.3f um (width %.1f x height): margins %.3f um east and west, %.3f um north and south" \
+  [expr {double($die_width_dbu) / $dbu}] $die_height $aspect $margin_x $margin]
+
+set core_x2 [expr {$margin_x + $core_width}]
 set core_y2 [expr {$margin + $core_height}]
 initialize_floorplan -site $::env(SITE) \
-  -die_area [list 0 0 [expr {$core_x2 + $margin}] [expr {$core_y2 + $margin}]] \
-  -core_area [list $margin $margin $core_x2 $core_y2]
+  -die_area [list 0 0 [expr {double($die_width_dbu) / $dbu}] [expr {$core_y2 + $margin}]] \
+  -core_area [list $margin_x $margin $core_x2 $core_y2]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # SRAM row
@@ -112,7 +128,7 @@ if {2 * $share < $::env(MIN_CHANNEL)} {
 }
 
 set macro_y [expr {$core_y2 - $macro_height}]
-set x $margin
+set x $margin_x
 set channels {}
 foreach group $groups {
   if {[lindex $group 0] eq "pair"} {
@@ -197,8 +213,8 @@ proc spread_pins {names edge from to} {
 }
 
 # Request and prediction face fetch over the middle of the north edge
-set north_from [expr {$margin + 0.25 * $core_width}]
-set north_to [expr {$margin + 0.75 * $core_width}]
+set north_from [expr {$margin_x + 0.25 * $core_width}]
+set north_to [expr {$margin_x + 0.75 * $core_width}]
 spread_pins [port_names {req_* pred_*}] north $north_from $north_to
 
 # Redirect, retire and the register port enter the logic band from the sides
@@ -208,7 +224,7 @@ spread_pins [port_names {redir_* ret_*}] east $band_from $band_to
 spread_pins [port_names {csr_clk csr_rst_n csr_* scan_*}] west $band_from $band_to
 
 # The core clock comes from the spine tap at the southwest corner
-spread_pins [port_names {core_clk core_rst_n}] south [expr {$margin + 1.0}] [expr {$margin + 3.0}]
+spread_pins [port_names {core_clk core_rst_n}] south [expr {$margin_x + 1.0}] [expr {$margin_x + 3.0}]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -19,24 +19,31 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 19.2 -offset 4.0
+# M8 straps are kept under the 0.64 um at which a full M5 to M8 stack would
+# leave an M6 pad over the deck's maximum width (M6.W.2), and come three times
+# as often as the M9 straps: each M5 strap then meets an M8 strap every 6.4 um
+# with a whole stack, where one strap of 1.6 um every 19.2 um took a stack cut
+# to six rows.
+add_pdn_stripe -grid core -layer M8 -width 0.48 -spacing 0.48 -pitch 6.4 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 19.2 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Vias above M5 at the deck's cut spacing: pdngen's own arrays break V6 spacing
-# and the M9 wire check. A stack from M5 to M8 as tall as the M8 strap leaves
-# M6 and M7 pads over the deck's 640 nm maximum width, so it is cut to six rows.
+# and the M9 wire check. Six rows is the most that the 0.48 um M8 strap holds;
+# the limit stays as a guard on the M6 pad width.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM grid
-# Sparse M5 and M6 straps reach the SRAM's M4 rails and leave most of M5 to M7
-# over the SRAMs to the read bus.
+# The SRAM row draws about half of the block's power. Four pairs of M5 straps
+# on each 16.72 um SRAM reach its M4 rails, and meet each M8 strap of the core
+# grid with a stack; the M6 straps stay sparse and leave M6 and M7 over the
+# SRAMs to the read bus.
 define_pdn_grid -name sram -macro -cells $::env(MACRO_NAME) -voltage_domains CORE \
   -halo [lrepeat 4 $::env(MACRO_HALO)]
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 8.36 -offset 2.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 4.18 -offset 1.0
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}

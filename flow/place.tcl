@@ -2,6 +2,10 @@
 source flow/common.tcl
 
 read_db $flow_dir/3_2_gpl.odb
+
+# Spare gates, placed before repair so that legalization makes room for them
+source flow/spares.tcl
+
 read_corners {slow fast}
 read_constraints $::env(FUNC_SDC)
 set_parasitics_estimate
@@ -31,7 +35,7 @@ report_stage "after global placement"
 
 # Ports and electrical repair
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
-repair_design
+repair_design -slew_margin $::env(PLACE_SLEW_MARGIN) -cap_margin $::env(PLACE_CAP_MARGIN)
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -325,7 +325,7 @@ set again 1
 while {$again} {
   set again 0
   foreach inst [$block getInsts] {
-    if {![is_buffer $inst]} {
+    if {![is_buffer $inst] || [$inst isDoNotTouch]} {
       continue
     }
     set output [[$inst findITerm Y] getNet]

@@ -56,7 +56,7 @@ abc -script $::env(ABC_SCRIPT) {*}$lib_args {*}$dont_use_args \
 
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell {*}$::env(TIEHI_CELL) -locell {*}$::env(TIELO_CELL)
+hilomap -hicell {*}$::env(TIEHI_CELL) -locell {*}$::env(TIELO_CELL)
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 
 # Reports and netlist

@@ -50,6 +50,21 @@ if {$step eq "abstract"} {
 
   # GDS
   file copy -force $flow_dir/$::env(VIEW_SOURCE).gds $views_dir/$top.gds
+
+  # Shift mode constraints
+  # OpenSTA has no command that drops the functional constraints, so a second
+  # session on the same database reads the shift SDC.
+  exec env VIEW_STEP=shift [info nameofexecutable] -no_init -no_splash -exit \
+    -threads $::env(NUM_THREADS) [info script] >@ stdout 2>@ stderr
+} elseif {$step eq "shift"} {
+  foreach lib $::env(SLOW_LIBS) {
+    read_liberty $lib
+  }
+  read_liberty $::env(MACRO_LIB)
+  read_db $flow_dir/$::env(VIEW_SOURCE).odb
+  set ::clock_tree_built 1
+  read_sdc $::env(SHIFT_SDC)
+  write_sdc -no_timestamp $views_dir/${top}_shift.sdc
 } else {
   # One corner per session
   # With both corners loaded, the fast model would take the slow

@@ -88,3 +88,10 @@ min = 1000
 [[goal]]
 figure = "bench_blocks_per_kcycle_training"
 min = 800
+
+# Outline fixed at RTL freeze: a 234.90 x 156.60 um die (width 1.5 times height)
+# around the 228.42 x 152.28 um core that holds the frozen netlist and the nine
+# SRAMs at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 36786

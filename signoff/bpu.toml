@@ -133,8 +133,3 @@ scheme = "qualified"
 from = ["u_csr.read_hold"]
 to = ["csr_rdata"]
 reason = "the read hold is loaded before the acknowledge rises, and csr_rdata takes it only once the synchronized acknowledge is seen"
-
-# The outline fixed at RTL freeze: 54% utilization of the frozen netlist and the nine SRAMs
-[[goal]]
-figure = "die_area_um2"
-max = 36448

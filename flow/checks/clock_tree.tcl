@@ -14,32 +14,45 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 
-# Parasitics from the routed wires only
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr routed
+# Sign-off's parasitics at the slow corner
+# The check reads the SPEF that the sign-off command extracted, so that both
+# measure one network. Exactly one slow-corner file must be there.
+set spef_files [glob -nocomplain -directory $::env(CHECK_SPEF_DIR) *.spef]
+set slow_spef {}
+foreach file $spef_files {
+  if {[regexp -nocase {ss|slow} [file tail $file]]} {
+    lappend slow_spef $file
   }
 }
-if {$routed == 0} {
-  error "$odb has no routed wires to extract"
+if {[llength $slow_spef] != 1} {
+  error "expected one slow-corner SPEF in $::env(CHECK_SPEF_DIR), found: $spef_files"
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+read_spef [lindex $slow_spef 0]
 
-# Arrival at each register, midway between early and late
+# Insertion and skew
+# Late arrivals at SS with the SDC's 5% derate, the core_clk port's driving
+# cell included. Insertion is the latest arrival at any register and skew the
+# latest minus the earliest. SRAM clock pins are listed apart.
 set report [open $out_dir/clock_tree.rpt w]
 set verdict PASS
 set summary {}
 foreach clock {core_clk csr_clk} {
   set pins {}
+  set macro_pins {}
   foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {[string match ICG* [$master getName]]} {
       continue
     }
-    set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    lappend pins [list [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+    if {[$master isBlock]} {
+      lappend macro_pins [list [get_full_name $pin] $late]
+    } else {
+      lappend pins [list [get_full_name $pin] $late]
+    }
+  }
+  if {![llength $pins]} {
+    error "no $clock register clock pins"
   }
   set pins [lsort -real -index 1 $pins]
   set first [lindex $pins 0]
@@ -54,6 +67,12 @@ foreach clock {core_clk csr_clk} {
   foreach entry [lrange $pins end-4 end] {
     puts $report [format "  late  %8.1f %s" [lindex $entry 1] [lindex $entry 0]]
   }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $pins {lindex $entry 1}]] / [llength $pins]}]
+  puts $report [format "  mean  %8.1f over the registers" $mean]
+  foreach entry [lsort -real -index 1 $macro_pins] {
+    puts $report [format "  SRAM  %8.1f %s (%+.1f ps from the register mean)" [lindex $entry 1] [lindex $entry 0] \
+      [expr {[lindex $entry 1] - $mean}]]
+  }
   if {$insertion > $insertion_limit || $skew > $skew_limit} {
     set verdict FAIL
   }
@@ -61,7 +80,7 @@ foreach clock {core_clk csr_clk} {
 }
 close $report
 
-set line "clock_tree: $verdict [join $summary {; }] (limits $insertion_limit and $skew_limit ps at SS)"
+set line "clock_tree: $verdict [join $summary {; }] (limits $insertion_limit and $skew_limit ps, late arrivals at SS on sign-off's parasitics)"
 set result [open $out_dir/clock_tree.txt w]
 puts $result $line
 close $result

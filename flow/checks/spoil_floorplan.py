@@ -13,6 +13,14 @@ die = block.getDieArea()
 insts = {i.getName().replace("\\", ""): i for i in block.getInsts()}
 faults = []
 
+# Die of the outline before the die was widened: 232.74 x 156.60 um,
+# width 1.486 times height
+um = block.getDbUnitsPerMicron()
+old_width, old_height = round(232.74 * um), round(156.60 * um)
+block.setDieArea(odb.Rect(die.xMin(), die.yMin(), die.xMin() + old_width, die.yMin() + old_height))
+faults.append(f"die {old_width / um:.3f} x {old_height / um:.3f} um is not")
+die = block.getDieArea()
+
 # SRAM turned to R0
 # ODB refuses to turn a FIRM instance, so the SRAM is made PLACED for the turn
 # and then moved back onto its own footprint.

@@ -1,0 +1,49 @@
+# bpu hand-off views: abstract check and a test top
+
+VIEWS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+TOP_DIR        := build/top
+
+.PHONY: views-check views-check-negative top-timing
+
+# Abstract against the die and the pin plan
+views-check: $(VIEWS_DIR)/bpu.lef $(FLOW_DIR)/$(FINAL).odb
+	$(VIEWS_OPENROAD) -python flow/checks/views_check.py $^
+
+# The spoiled copy carries three planted faults, and views_check.py must exit
+# with an error and name every one of them in its FAIL lines.
+views-check-negative: $(VIEWS_DIR)/bpu.lef $(FLOW_DIR)/$(FINAL).odb
+	@mkdir -p $(NEGATIVE_DIR)
+	$(PYTHON) flow/checks/spoil_views.py $< $(NEGATIVE_DIR)/bpu.lef $(NEGATIVE_DIR)/views_faults.txt
+	@status=0; \
+	$(VIEWS_OPENROAD) -python flow/checks/views_check.py $(NEGATIVE_DIR)/bpu.lef $(FLOW_DIR)/$(FINAL).odb \
+	  > $(NEGATIVE_DIR)/views_check.log 2>&1 || status=$$?; \
+	grep '^views_check:' $(NEGATIVE_DIR)/views_check.log; \
+	missing=0; \
+	while IFS= read -r fault; do \
+	  grep -qF "views_check: FAIL $$fault" $(NEGATIVE_DIR)/views_check.log || { echo "not reported: $$fault"; missing=1; }; \
+	done < $(NEGATIVE_DIR)/views_faults.txt; \
+	verdict=$$(grep '^views_check:' $(NEGATIVE_DIR)/views_check.log | tail -n 1); \
+	if [ $$status -ne 0 ] && [ $$missing -eq 0 ] && [ -s $(NEGATIVE_DIR)/views_faults.txt ] \
+	    && echo "$$verdict" | grep -qE '^views_check: FAIL [0-9]+ failures$$'; then \
+	  echo "views-check-negative: PASS views_check.py failed the spoiled abstract and named all $$(wc -l < $(NEGATIVE_DIR)/views_faults.txt) faults"; \
+	else \
+	  echo "views-check-negative: FAIL views_check.py exited with $$status on the spoiled abstract, see $(NEGATIVE_DIR)/views_check.log"; \
+	  exit 1; \
+	fi
+
+# Test top
+# The top is elaborated by Yosys against the kit's flops and the block's
+# Liberty, so that OpenSTA can read it as a flat netlist.
+$(TOP_DIR)/bpu_top.v: flow/top/bpu_top.v $(VIEWS_DIR)/bpu_ss.lib | $(KIT_LIBS)
+	@mkdir -p $(@D)
+	$(YOSYS) -q -l $(TOP_DIR)/bpu_top_elaborate.log -p "read_liberty -lib $(FLOP_LIB); \
+	  read_liberty -lib $(VIEWS_DIR)/bpu_ss.lib; read_verilog flow/top/bpu_top.v; \
+	  hierarchy -check -top bpu_top; flatten; opt_clean -purge; write_verilog -noattr $@"
+
+top-timing: $(TOP_DIR)/bpu_top.v $(VIEWS_DIR)/bpu.lef $(VIEWS_DIR)/bpu_ss.lib $(VIEWS_DIR)/bpu_ff.lib flow/top/bpu_top.sdc flow/top/top_timing.tcl | $(KIT_LIBS)
+	rm -f $(TOP_DIR)/top_timing*.txt
+	env TOP_STEP=ss TOP_DIR=$(TOP_DIR) $(VIEWS_OPENROAD) flow/top/top_timing.tcl > $(TOP_DIR)/top_timing_ss.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/top_timing_ss.log; exit 1; }
+	env TOP_STEP=ff TOP_DIR=$(TOP_DIR) $(VIEWS_OPENROAD) flow/top/top_timing.tcl > $(TOP_DIR)/top_timing_ff.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/top_timing_ff.log; exit 1; }
+	env TOP_STEP=table TOP_DIR=$(TOP_DIR) $(VIEWS_OPENROAD) flow/top/top_timing.tcl
