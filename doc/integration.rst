@@ -1,12 +1,41 @@
 bpu integration notes
 =====================
 
-``bpu`` is delivered as one flat hard block with nine SRAMs, a rectangle
-whose width is 1.5 times its height. The outline was fixed at RTL freeze
-from the synthesized area: the die is 232.74 x 156.60 um (36,447.1 um2),
-with a core of 228.42 x 152.28 um inside a 2.16 um margin. Every input is registered on its first edge inside
-the block and every output comes straight from a register, so the chip
-sees only register-to-pin and pin-to-register paths.
+``bpu`` is delivered as one flat hard block with nine SRAMs. The die is
+234.90 x 156.60 um (36,785.3 um2), exactly 1.5 times as wide as it is
+high, with a core of 228.42 x 152.28 um inside it (3.24 um margins east and
+west, 2.16 um north and south). Every input is registered on its first
+edge inside the block and every output comes straight from a register,
+except ``pred_meta[71:64]`` and ``pred_meta[95:94]``, which are tied low.
+So the chip sees only register-to-pin and pin-to-register paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - span (um from the die's south or west corner)
+     - pins
+   * - north
+     - M5
+     - 60.64 to 174.25
+     - ``req_*`` and ``pred_*`` (195)
+   * - east
+     - M4
+     - 17.58 to 67.16
+     - ``redir_*`` and ``ret_*`` (124)
+   * - west
+     - M4
+     - 17.63 to 67.12
+     - ``csr_clk``, ``csr_rst_n``, ``csr_*`` and ``scan_*`` (106)
+   * - south
+     - M5
+     - 4.76 and 5.72
+     - ``core_clk`` and ``core_rst_n``
+
+Within a group the pins are spread evenly in the order of their names and
+bits. ``VDD`` and ``VSS`` are the M9 straps (1.6 um every 19.2 um across
+the core), and signal wires inside the block stop at M7.
 
 
 Views
@@ -36,7 +65,8 @@ Views
      - parasitics of the routed block
    * - SDC
      - ``make views``
-     - the block's constraints for the functional and shift modes
+     - the block's constraints as timed here, ``bpu.sdc`` for the
+       functional mode and ``bpu_shift.sdc`` for the shift mode
    * - scan chains
      - ``make views``
      - each chain's flops in order from ``scan_in`` to ``scan_out``, with
@@ -107,11 +137,19 @@ external delay is 0 for hold.
    * - ``scan_en``, ``scan_in``
      - in
      - both, shift mode
-     - 4.0 ns
+     - 5.0 ns
    * - ``scan_out``
      - out
      - both, shift mode
-     - 4.0 ns
+     - 5.0 ns
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - in, out
+     - ``core_clk``, functional mode
+     - 533.3 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - in, out
+     - ``csr_clk``, functional mode
+     - 2.0 ns
 
 The block is timed at SS (0.63 V, 100 C) with 5% OCV and extracted
 parasitics, and for hold also at FF. Setup uncertainty is 32 ps and hold
@@ -119,10 +157,9 @@ uncertainty 8 ps. Inputs are driven by ``BUFx2_ASAP7_75t_L``, the clocks by
 ``BUFx8_ASAP7_75t_L``, and every output drives 4 fF. ``core_rst_n`` and
 ``csr_rst_n`` are asynchronous and have no budget.
 
-Request and prediction pins are in the centre of the north edge, facing
-fetch. Redirect and retire pins are on the east edge, and the register port
-and scan pins on the west edge, both in the lower part of their edge.
-``core_clk`` and ``core_rst_n`` are at the southwest corner.
+The scan flops check ``scan_in`` whatever ``scan_en`` is, so the
+functional mode times the scan ports too, at half of their chain's clock
+period on each side.
 
 
 Clocks
@@ -221,6 +258,39 @@ the M9 pins at the workload's power plus 4 mW for each SRAM (the
 specification's estimate for the SRAM). That 2% is the block's share. The
 chip's drop from the bumps to the block's pins adds on top and must come out
 of the chip's own budget.
+
+
+Spare gates and metal ECOs
+--------------------------
+
+The layout holds 64 spare gates for a metal-only ECO, each with every
+input tied low by a tie cell of its own and its output open. A set is one
+each of ``XOR2x2``, ``XNOR2x2``, ``AO22x2``, ``AOI22x1``, ``NAND2x2``,
+``NOR2x2``, ``INVx2`` and ``BUFx4`` (SLVT). Two sets sit beside the index
+registers and two beside the global history, where the history loop runs,
+and one set in each of four groups along the middle of the logic band.
+Their names are ``spare_GROUP_SET_KIND`` with ``_tie`` for the tie cell. A
+metal ECO cuts a spare's tie net, wires the spare in on M2 to M7, destroys
+the wires of the touched nets alone and routes them again, as the flow's
+ECO stage does, so the base layers and every other wire stay as they are.
+The 53 ps of setup slack that the specification keeps on the history loop
+is there for such an ECO.
+
+
+What the views leave out
+------------------------
+
+* The GDS holds each SRAM as an empty cell of its name. The SRAM layout
+  must be merged in at the chip.
+* The Liberty models are timing models of the ports. They carry no power
+  and no noise data, and the internal paths are not in them.
+* The kit has one set of extraction rules, so the SS and FF SPEF files
+  hold the same network.
+* The LEF abstract covers M1 to M7 with obstructions over the whole block
+  and shows the M9 straps as the supply pins. It has no antenna data,
+  because the kit has no antenna rules.
+* The SRAM's Liberty is typical only, so every figure that passes through
+  an SRAM, including the SRAMs' share of the power, is an estimate.
 
 
 Status

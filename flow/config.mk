@@ -68,13 +68,17 @@ SYNC_FIRST_PATTERN := *.first_stage*
 # Placement
 # Slew is repaired at placement 20% under Liberty's limits (the SDC's 320 ps
 # then becomes 256 ps), so that routing does not push a net over it. Hold is
-# repaired to 20 ps at FF in every repair session, for the 4 to 6 ps that a
-# chip's flat timing reads worse than the block alone, and the difference
-# between the flow's and sign-off's extraction.
+# repaired to 10 ps at FF before the tree, and to 15 ps once the tree is
+# built, for the 4 to 6 ps that a chip's flat timing reads worse than the
+# block alone and the difference between the flow's and sign-off's
+# extraction. A 20 ps margin in every session put a hold buffer on nearly
+# every scan link (11,876 in placement and tree repair), and the detailed
+# router then stalled at 4,784 violations after three rounds.
 PLACE_DENSITY := 0.62
 PLACE_SLEW_MARGIN := 20
 PLACE_CAP_MARGIN  := 10
-HOLD_MARGIN   := 20
+PLACE_HOLD_MARGIN := 10
+HOLD_MARGIN   := 15
 SETUP_MARGIN  := 0
 
 # Spare gates for metal ECOs (flow/spares.tcl): two sets beside the index

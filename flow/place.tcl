@@ -45,7 +45,7 @@ report_stage "after repair_design and legalization"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(PLACE_HOLD_MARGIN)
 detailed_placement
 optimize_mirroring
 check_placement

@@ -3,7 +3,7 @@
 VIEWS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 TOP_DIR        := build/top
 
-.PHONY: views-check views-check-negative top-timing
+.PHONY: views-check views-check-negative top-place top-timing
 
 # Abstract against the die and the pin plan
 views-check: $(VIEWS_DIR)/bpu.lef $(FLOW_DIR)/$(FINAL).odb
@@ -40,7 +40,16 @@ $(TOP_DIR)/bpu_top.v: flow/top/bpu_top.v $(VIEWS_DIR)/bpu_ss.lib | $(KIT_LIBS)
 	  read_liberty -lib $(VIEWS_DIR)/bpu_ss.lib; read_verilog flow/top/bpu_top.v; \
 	  hierarchy -check -top bpu_top; flatten; opt_clean -purge; write_verilog -noattr $@"
 
-top-timing: $(TOP_DIR)/bpu_top.v $(VIEWS_DIR)/bpu.lef $(VIEWS_DIR)/bpu_ss.lib $(VIEWS_DIR)/bpu_ff.lib flow/top/bpu_top.sdc flow/top/top_timing.tcl | $(KIT_LIBS)
+# bpu is placed from its abstract at 20 um from each die edge, and each flop
+# beside the pin that it serves.
+top-place: $(TOP_DIR)/bpu_top.odb
+
+$(TOP_DIR)/bpu_top.odb: $(TOP_DIR)/bpu_top.v $(VIEWS_DIR)/bpu.lef flow/top/top_place.tcl
+	env TOP_DIR=$(TOP_DIR) $(VIEWS_OPENROAD) flow/top/top_place.tcl > $(TOP_DIR)/top_place.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/top_place.log; exit 1; }
+	cat $(TOP_DIR)/top_place.txt
+
+top-timing: $(TOP_DIR)/bpu_top.odb $(VIEWS_DIR)/bpu_ss.lib $(VIEWS_DIR)/bpu_ff.lib flow/top/bpu_top.sdc flow/top/top_timing.tcl | $(KIT_LIBS)
 	rm -f $(TOP_DIR)/top_timing*.txt
 	env TOP_STEP=ss TOP_DIR=$(TOP_DIR) $(VIEWS_OPENROAD) flow/top/top_timing.tcl > $(TOP_DIR)/top_timing_ss.log 2>&1 \
 	  || { tail -n 20 $(TOP_DIR)/top_timing_ss.log; exit 1; }

@@ -173,5 +173,9 @@ needs a reason from a report, a review or a failing test, written here.
 The outline that 54% utilization gives for the frozen netlist, counting
 its 6,161.8 um2 of standard cells as placed and the nine SRAMs of 1,404.48
 um2 each, is a core of 228.42 x 152.28 um (34,783.8 um2). With the 2.16 um
-margin on each side, the die is 232.74 x 156.60 um, 36,447.1 um2. That
-die area can join the limits as a goal on ``die_area_um2``.
+margin on each side, the die was 232.74 x 156.60 um, 36,447.1 um2, whose
+width is only 1.486 times its height. The die is what chip integration
+places, so for the closure run the east and west margins grew to 3.24 um
+and the die became 234.90 x 156.60 um (36,785.3 um2), width exactly 1.5
+times height, around the same core. The locked limits hold that die area
+as a goal on ``die_area_um2`` (at most 36,786 um2).

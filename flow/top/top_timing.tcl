@@ -1,24 +1,22 @@
-# Port timing of bpu in the test top: setup at SS, hold at FF, then the table
+# Port timing of bpu in the placed test top: setup at SS, hold at FF, then the table
 set top_dir $::env(TOP_DIR)
 set step $::env(TOP_STEP)
 set groups {req pred redir ret csr scan}
 
 if {$step in {ss ff}} {
-  # One corner per session, with the block's abstract and model as the chip reads them
+  # One corner per session
+  # With both corners loaded, the block's fast model would take the slow
+  # clock-to-output times.
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-  read_lef $::env(TECH_LEF)
-  foreach lef $::env(SC_LEFS) {
-    read_lef $lef
-  }
-  read_lef $::env(VIEWS_DIR)/bpu.lef
   set libs [expr {$step eq "ss" ? $::env(SLOW_LIBS) : $::env(FAST_LIBS)}]
   foreach lib $libs {
     read_liberty $lib
   }
   read_liberty $::env(VIEWS_DIR)/bpu_$step.lib
-  read_verilog $top_dir/bpu_top.v
-  link_design bpu_top
+  read_db $top_dir/bpu_top.odb
   read_sdc flow/top/bpu_top.sdc
+  source $::env(SETRC_TCL)
+  estimate_parasitics -placement
 
   # Worst path through each pin of the block
   # Pins without an arc in the model (unused inputs, constant outputs and
