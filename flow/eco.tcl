@@ -151,6 +151,39 @@ foreach inst $moving {
     }
   }
 }
+# Neighbours of the moved cells
+# A new cell can block the access points of a pin next to it, and the router
+# then stops (DRT-1231) on a net that was not touched. Nets of every cell
+# within 1 um of a new or resized cell are routed again too.
+set boxes {}
+foreach inst $moving {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] \
+    [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 1000}]]
+}
+set neighbours 0
+if {[llength $boxes]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach area $boxes {
+      lassign $area x1 y1 x2 y2
+      if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
+        foreach term [$inst getITerms] {
+          set net [$term getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+            dict set touched [$net getName] $net
+            incr neighbours
+          }
+        }
+        break
+      }
+    }
+  }
+}
+
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -159,8 +192,8 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-puts $report [format "\nedits: %d cells added, %d resized, %d swapped for a Vt twin, %d removed; %d nets to reroute (%d had wires)" \
-  [llength $added] [llength $resized] $swapped $removed [dict size $touched] $destroyed]
+puts $report [format "\nedits: %d cells added, %d resized, %d swapped for a Vt twin, %d removed; %d nets to reroute, %d of them beside moved cells (%d had wires)" \
+  [llength $added] [llength $resized] $swapped $removed [dict size $touched] $neighbours $destroyed]
 foreach inst $added {
   puts $report "  added [$inst getName] [[$inst getMaster] getName]"
 }
