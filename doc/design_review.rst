@@ -5,8 +5,10 @@ The plan was reviewed before design work by working concrete cases through
 it and recomputing its budgets. The first review found R1 to R11, and a
 second review of the fixed plan found S1 to S5. The first full sign-off run
 of the routed block then showed four cases in the plan itself, C1 to C4.
-Every case is settled, and each row names the test or run that keeps it
-settled.
+Each row names the test or run that keeps its case settled. C3 and C4 are
+in the flow, but their runs (the sign-off run of the layout that holds the
+spares, and the ECO stage on a routed database of it) have not been made
+yet, and the clock check of C2 waits for that sign-off run's parasitics.
 
 .. list-table::
    :header-rows: 1

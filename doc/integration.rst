@@ -170,8 +170,10 @@ core's spine tap there. Its insertion delay inside the block is at most
 350 ps and its skew at most 80 ps at SS, both the specification's limits.
 Because the port budgets count from the clock at the block's registers,
 the chip times its side of every port with the spine tap plus that
-insertion delay. The measured figures are in the README's table of
-targets.
+insertion delay. On the last signed-off layout (signoff-final) sign-off
+read a mean arrival of 307 ps and 94 ps of skew at SS. The current
+layout's figures will come from its sign-off run, and the README's table
+of targets holds the latest.
 
 ``csr_clk`` (250 MHz) enters on the west edge and is asynchronous to
 ``core_clk``. The block makes no clock of its own, so each port is timed to
@@ -253,6 +255,11 @@ Power
 ``VDD`` and ``VSS`` are the M9 straps of the block's M8 and M9 mesh, and
 the chip's grid connects to them. Signals inside the block stop at M7.
 
+On the last signed-off layout the block drew 69.3 mW at TT on the
+workload, 60.8 mW of it in the SRAMs, an estimate from their typical-only
+model and the specification's 4 mW for each. The power at SS and the drop of the
+current grid will come from its sign-off run.
+
 The static drop inside the block is at most 2% on each rail, measured from
 the M9 pins at the workload's power plus 4 mW for each SRAM (the
 specification's estimate for the SRAM). That 2% is the block's share. The
@@ -291,6 +298,14 @@ What the views leave out
   because the kit has no antenna rules.
 * The SRAM's Liberty is typical only, so every figure that passes through
   an SRAM, including the SRAMs' share of the power, is an estimate.
+* The Liberty models carry no OCV derate, and they give the clock tree as
+  a minimum and maximum path. A top that times them with ideal clocks
+  takes the favourable end of that range, where the block's own port
+  timing counts from the mean arrival at its port registers. On views made
+  from a globally routed database, the placed test top read 20 to 90 ps
+  more slack than the block's own port timing in every port group, for
+  setup and hold alike. The chip should apply its own 5% derate to the
+  models and clock the block at its mean arrival.
 
 
 Status

@@ -88,9 +88,10 @@ if {$step eq "global"} {
   # Detailed route
   # The router takes its layers from set_routing_layers, so no signal goes
   # above M7, where the grid's M8 and M9 mesh lies.
+  # A marker report after every round shows where a slow route is stuck.
   detailed_route \
     -output_drc $flow_dir/5_2_route_drc.rpt -output_maze $flow_dir/5_2_route_maze.log \
-    -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+    -drc_report_iter_step 1 -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 
   # Antennas after detailed route
   set round 0

@@ -1,16 +1,65 @@
-Closure run clean-1
-===================
+Closure runs clean-1 and clean-2
+================================
 
 The first whole sign-off run (signoff-final, on the database of eco-0606)
 ended with ir, clocks and electrical failed and the clock skew in doubt.
 Every fix that we could justify went into one new layout run from
-synthesis on, committed as bfb4c88 and built by ``make signoff
-SIGNOFF_ARGS=--record`` on a fresh clone with an empty build folder
-(clean-1). Its placement and global route were first judged on the same
-commit in the working build (place-0816 and grt-0837 are the clean run's
-own stages, and the working build's placement was identical to the bit).
+synthesis on, built by ``make signoff SIGNOFF_ARGS=--record`` on a fresh
+clone with an empty build folder at the pinned eight threads. Its
+placement and global route were judged in the working build first, and the
+clean run's placement was identical to it, bit for bit.
 
-FIGURES_AND_VERDICT
+The first attempt (clean-1, commit bfb4c88) was stopped in detailed
+routing, because its hold margin had filled the scan links with buffers
+(see Hold margin below). The second (clean-2, commit b597f7d) routed
+clean and went on to the ECO stage, whose detailed route was still running
+when this record was written. So the clean rebuild has not reached the
+views, the sign-off command or the own checks. To see the new layout's
+drop, slew and clocks, the sign-off command's timing and layout groups ran
+on clean-2's routed database before the ECO (preeco, see below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage of clean-2
+     - run time (s)
+     - result
+   * - synthesis
+     - 130
+     - 26 tie cells, one for each constant bit, where one was shared
+   * - floorplan
+     - 14
+     - die 234.90 x 156.60 um, core 228.42 x 152.28 um, 54.06%
+   * - taps and grid
+     - 84
+     - every shape of VDD and VSS connected
+   * - scan swap
+     - 5
+     - 11,098 flops on scan cells
+   * - global placement
+     - 399
+     - chains stitched by location
+   * - placement
+     - 258
+     - setup +4.8 ps at SS, hold +9.9 ps at FF, history loop 136.3 ps,
+       57.3%, no global-route overflow (``place_clean2.png``,
+       ``place_congestion_clean2.png``)
+   * - clock trees
+     - 93
+     - 56 leaf buffers moved onto their sinks, 5 register clock pins over
+       50 ps of estimated slew at SS (45 in a first tree of the working
+       build without the move), worst 71.8 ps
+   * - repair after the tree
+     - 122
+     - setup +1.1 ps at SS, hold +15.0 ps at FF, 1,259 hold buffers
+   * - global route and repair
+     - 575
+     - no overflow, setup +31.1 ps at SS, hold +10.7 ps at FF
+   * - detailed route
+     - 6,099
+     - clean after eight rounds, no antenna violation
+
+
 
 Outline
 -------
@@ -29,16 +78,158 @@ height in database units, and its negative run plants the old outline::
 The old outline also moves the east edge off the east pins, so the
 negative run lists those pins too.
 
-IR_SECTION
+Static IR drop
+--------------
 
-ELECTRICAL_SECTION
+signoff-final read::
 
-CLOCK_SECTION
+   FAIL  ir           drop/VDD: 2.3797 % (at most 2), 16.7 mV at g_bank[4].u_bank.u_ram.u_ram (137.42, 112.536)
+                      drop/VSS: 2.3683 % (at most 2), 16.6 mV at g_bank[5].u_bank.u_ram.u_ram (171.46, 112.536)
 
-ECO_SECTION
+The drop rose from 1.40% when the M5 to M8 stacks were cut to six rows of
+cuts to meet the deck's M6 width rule (M6.W.2), and the worst points are
+on the SRAM row, which draws 36 of the 69 mW. The grid is now designed for
+six-row stacks. The M8 straps are 0.48 um wide, which a six-row stack
+fills, and come every 6.4 um, three times as often as the M9 straps, so
+each M5 strap meets an M8 strap of its net every 6.4 um. Over each SRAM
+four pairs of M5 straps (every 4.18 um) reach its M4 rails, twice the
+earlier count, and each meets the M8 straps with stacks. The grid now has
+1,649 stacks from M5 to M8 (V7 vias counted in the database of the grid
+stage), about three times as many as before. The drop of this
+grid has not been measured, because it needs the routed database and the
+workload's power.
 
-SPARES_SECTION
+Slew
+----
 
-HOLD_SECTION
+signoff-final read::
 
-REBUILD_SECTION
+   FAIL  electrical   slew/func/SS: 11 pins over; worst _63803_/A 0.363 ns (at most 0.32)
+
+Ten of the pins were the inputs of the buffers behind the ten constant
+``pred_meta`` outputs, which one tie cell drove across up to 100 um,
+because synthesis mapped constants with ``hilomap -singleton``. Synthesis
+now gives every constant bit its own tie cell (26 in all), which global
+placement puts next to its load at the pin. The eleventh was a select of
+the checkpoint read mux at 322 ps. Placement now repairs slew and
+capacitance 20% and 10% under Liberty's limits, which buffered 360 nets
+(941 buffers), and global route repairs with the same 20% as before.
+
+Clock slew, insertion and skew
+------------------------------
+
+signoff-final read::
+
+   FAIL  clocks       slew/func/TT: 61.87 ps (at most 60), u_csr.u_register_levels.q[4]$_DFF_P_/CLK; 7 of 11098 pins over
+
+and 94 ps of skew with a mean arrival of 307 ps at SS, where the project's
+own check read 78 ps and a latest arrival of 260 ps. The failing pin is on
+the ungated ``core_clk`` tree. Its leaf buffer (a ``BUFx12f``) sat at its
+branch point, up to 50 um from its 14 flops, together with a second leaf
+buffer on the same spot, and the last run's buffers at single slow clock
+pins had then unbalanced the leaves. The tree now uses leaf clusters of at
+most 12 sinks within 30 um, every leaf buffer that drives registers alone
+moves to the centre of its sinks when it is more than 10 um away, and no
+clock pin gets a buffer of its own. At the tree stage of clean-2, 5
+register clock pins read over 50 ps of estimated slew at SS, against 45
+without the move, and the worst is 71.8 ps. The estimated register
+arrivals at SS spread from 246.8 to 315.2 ps (68.4 ps).
+
+The own check took each register's arrival midway between early and late
+on its own extraction, so its latest arrival lay below sign-off's mean.
+It now reads the SPEF that the sign-off command extracts, at SS, and takes
+late arrivals with the SDC's 5% derate and the driving cell at the
+``core_clk`` pin: insertion is the latest arrival at a ``core_clk``
+register and skew the latest minus the earliest, with the SRAM clock pins
+listed apart. The plan states the definition. It has not run yet, because
+it needs the sign-off run's parasitics, and its negative run has not been
+repeated either.
+
+ECO that moves wires
+--------------------
+
+The ECO stage now repairs slew, setup and hold on the routed database with
+buffers, sizing and Vt swaps, from an extraction made in a session of its
+own (extraction drops the router's patch wires). It legalizes the new and
+resized cells with every other cell locked, destroys the wires of every
+net whose pins changed, of every net of a new or resized cell, and of every
+net of a cell within 1 um of one (a new cell can take a neighbour's access
+points, which stops the router with DRT-1231), and routes those nets by
+incremental global routing and detailed routing. The report gives cells
+added, nets rerouted, run time and slack before and after. It has not run
+yet, because no database of the new layout is routed.
+
+Spare gates
+-----------
+
+A flow step in placement (``flow/spares.tcl``) places 64 spare gates after
+global placement and before repair, as derived in the plan (Metal ECOs)::
+
+   spare group index           16 gates at (121.4, 44.4) um
+   spare group history         16 gates at (93.9, 24.1) um
+   spare group band0            8 gates at (31.8, 36.3) um
+   spare group band1            8 gates at (88.9, 36.3) um
+   spare group band2            8 gates at (146.0, 36.3) um
+   spare group band3            8 gates at (203.1, 36.3) um
+   64 spare gates, each with its own tie cell
+
+Gates, ties and tie nets are do-not-touch. Two steps of the flow had to
+learn about them: global connection skips do-not-touch cells, so the
+spares are connected to the supplies before they are marked, and the scan
+restitching after the tree removed buffers without a load, which would
+have taken the spare ``BUFx4`` cells (ODB-0362), so it now leaves
+do-not-touch cells alone.
+
+Hold margin
+-----------
+
+The first attempt at this run (clean-1, commit bfb4c88) repaired hold to
+20 ps in every session. With ideal clocks at placement that put a hold
+buffer on 6,267 endpoints, nearly all of them scan links, and the repair
+after the tree added 5,609 more. Placement reached 59.1%, and the detailed
+router stood at 4,784 violations after three rounds of 25 minutes each,
+so the run was stopped. The margins are now 10 ps before the tree and
+15 ps after it, which took 58 and 1,259 hold buffers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold margin (ps)
+     - hold buffers, placement and tree
+     - placement utilization
+     - hold at FF after global route (ps)
+   * - clean-1
+     - 20, 20
+     - 6,267 and 5,609
+     - 59.1%
+     - +10.4
+   * - clean-2
+     - 10, 15
+     - 58 and 1,259
+     - 57.3%
+     - +10.7
+
+Detailed routing
+----------------
+
+Detailed routing of clean-2 took 96 minutes and ended clean after eight
+rounds, where the previous layout took 55 minutes and seven rounds::
+
+   27973. 5404. 4915. 165. 4. 5. 5. 0.
+
+The first three rounds took about 30 minutes each, three to four times as
+long as on the previous layout, and the third round is where the markers
+fell. A detailed route takes about 23 GB here, so two layout runs can't
+route side by side on this machine (a second route in the working build
+was stopped for that). The router now writes its markers after every
+round (``-drc_report_iter_step 1``), so a slow round can be located.
+
+Not run or not measured
+-----------------------
+
+The ECO, the views, the sign-off command and the own checks on the new
+layout, and so the IR drop, slew, clock and hold figures that the fixes
+were made for, the views check and the test top on real views, and the
+clean rebuild's verdict. The stand-by figures are those of signoff-final
+in the README.

@@ -145,6 +145,24 @@ Runs before detailed routing use estimated wire parasitics.
      - 0
      - 0
      - 7,766.5
+   * - clean-1
+     - closure run at bfb4c88, stopped in detailed route (4,784
+       violations after three rounds)
+     - +28.1
+     - 0
+     - +10.4
+     - 0
+     -
+     - 7,789.6 (placement)
+   * - clean-2
+     - closure run at b597f7d, detailed route clean after eight rounds;
+       the ECO stage's route had not ended at the landing
+     - +31.1
+     - 0
+     - +10.7
+     - 0
+     -
+     - 7,155.9 (placement)
 
 Cell areas leave out taps and the SRAMs (12,640.3 um2). The TNS column is
 in ps. From route-0355 on, timing is sign-off's, on its own extraction, and
@@ -160,6 +178,7 @@ Records
 - `RTL check run rtl-0130 <rtl_checks.rst>`__
 - `Sign-off run signoff-final <signoff.rst>`__
 - `Own checks on spoiled inputs <own_checks.rst>`__
+- `Closure runs clean-1 and clean-2 <closure.rst>`__
 
 RTL freeze
 ----------

@@ -33,7 +33,7 @@ Planted faults
      - Spoiled copy
      - Made by
    * - check_floorplan.py
-     - SRAM ``g_bank[0].u_bank.u_ram.u_ram`` turned to R0 on its own footprint, pin ``req_addr[0]`` moved to the south edge, SI of the 100th flop of chain 3 taken from the first flop of chain 15 (csr_clk)
+     - die of the old outline (232.74 x 156.60 um), SRAM ``g_bank[0].u_bank.u_ram.u_ram`` turned to R0 on its own footprint, pin ``req_addr[0]`` moved to the south edge, SI of the 100th flop of chain 3 taken from the first flop of chain 15 (csr_clk)
      - ``spoil_floorplan.py``
    * - vt_share
      - every third logic cell swapped to its ``_SL`` twin (11922 of 37943 cells)
@@ -168,3 +168,23 @@ first-two select state and ends at the index, history and snapshot
 registers, as the specification defines the loop. Paths that start at the
 history registers themselves and end at the index registers are tighter:
 at placement the worst of them had 176.2 ps (place-0432).
+
+Closure layout
+--------------
+
+On the closure layout (clean-2, whose global placement the working build
+reproduced bit for bit) the floorplan check and its negative run pass, and
+``checks-negative`` failed every spoiled copy for its planted fault::
+
+   FAIL die 232.740 x 156.600 um is not 1.5 x its height (width 232740 dbu against 234900)
+   check-floorplan-negative: PASS check_floorplan.py failed the spoiled copy and named all 4 faults
+   vt_share: FAIL SLVT 37.2% of 37958 cells (limit 25%), LVT 23.5%, RVT 39.3%
+   utilization: FAIL 60.06% of the core at the floorplan (target 54% within 0.5), outline 234.90 x 156.60 um, width 1.500 times height (target 1.5 to the database unit)
+   scan_shift: FAIL chain 5 38 of 66 bits wrong
+   reset_x: FAIL req_ready unknown at 731 edges
+
+The utilization check held the die's ratio within 1% as the floorplan
+check did, and now holds it to the database unit too. The clock tree check
+now reads sign-off's parasitics, so it and ``checks-negative-routed`` wait
+for a sign-off run of a routed database of this layout, and have not run
+on it.

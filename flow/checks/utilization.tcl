@@ -17,8 +17,8 @@ set die [$block getDieArea]
 set utilization [expr {100.0 * $used / ([$core dx] / $dbu * [$core dy] / $dbu)}]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 
-set pass [expr {abs($utilization - $target) <= $tolerance && abs($aspect / $aspect_target - 1.0) <= 0.01}]
-set line [format "utilization: %s %.2f%% of the core at the floorplan (target %.0f%% within %.1f), outline %.2f x %.2f um, width %.3f times height (target %.1f within 1%%)" \
+set pass [expr {abs($utilization - $target) <= $tolerance && [$die dx] == round($aspect_target * [$die dy])}]
+set line [format "utilization: %s %.2f%% of the core at the floorplan (target %.0f%% within %.1f), outline %.2f x %.2f um, width %.3f times height (target %.1f to the database unit)" \
   [expr {$pass ? "PASS" : "FAIL"}] $utilization $target $tolerance [expr {[$die dx] / $dbu}] [expr {[$die dy] / $dbu}] \
   $aspect $aspect_target]
 set result [open $::env(CHECK_DIR)/utilization.txt w]
