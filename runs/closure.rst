@@ -156,8 +156,27 @@ net whose pins changed, of every net of a new or resized cell, and of every
 net of a cell within 1 um of one (a new cell can take a neighbour's access
 points, which stops the router with DRT-1231), and routes those nets by
 incremental global routing and detailed routing. The report gives cells
-added, nets rerouted, run time and slack before and after. It has not run
-yet, because no database of the new layout is routed.
+added, nets rerouted, run time and slack before and after.
+
+On clean-2 the stage's own extraction read, before the ECO::
+
+   ss setup wns -74.8 tns -1523.2, hold wns 12.6 tns 0.0
+   ff setup wns 240.9 tns 0.0, hold wns 6.6 tns 0.0
+   slew violations 253, capacitance violations 0 (slew limit 300 ps)
+
+Global route had read +31.1 ps at SS, so detailed routing cost about
+106 ps on the worst paths (55 endpoints missed). The repair took the
+estimate to +20.1 ps of setup and +12.4 ps of hold with few cells::
+
+   edits: 44 cells added, 36 resized, 37 swapped for a Vt twin, 0 removed; 4280 nets to reroute, 4059 of them beside moved cells (4236 had wires)
+
+The 44 cells are 29 slew buffers, 2 timing buffers, 2 clones and 11 hold
+buffers. The 1 um neighbourhood brought in 4,059 of the 4,280 nets, and
+the stage's detailed route treats each of them as a new net: its first
+round stood at 13,467 violations at 70% after about 20 minutes, and it had not
+ended when this record was written. The neighbourhood should be narrowed
+to the cells that touch a new cell's row and site span, or the nets taken
+in only after a DRT-1231 names them.
 
 Spare gates
 -----------
@@ -225,11 +244,76 @@ route side by side on this machine (a second route in the working build
 was stopped for that). The router now writes its markers after every
 round (``-drc_report_iter_step 1``), so a slow round can be located.
 
+Sign-off on the routed database before the ECO
+-----------------------------------------------
+
+To see the new layout's drop, slew and clocks before the clean run could
+give them, ``signoff run signoff/bpu.toml --only timing,layout`` ran on
+clean-2's ``6_final.odb`` and GDS, copied as the files that the
+configuration names into a checkout of b597f7d (preeco,
+``build/signoff/preeco``). This database has not had the ECO, so its
+setup and slew misses are the ones that the ECO stage repairs::
+
+   PASS  placement    4 of 4 items passed, 98 s
+   PASS  grid         7 of 7 items passed, 151 s
+   PASS  macros       7 of 7 items passed, 383 s
+   PASS  power        4 of 4 items passed, 488 s
+   FAIL  electrical   9 of 13 items passed, 547 s
+           fail slew/func/SS: 59 pins over; worst place2150/A 0.3518 ns (at most 0.32), _55717_/C 0.35 ns (at most 0.32)
+           fail slew/func/TT: 2 pins over; worst _55912_/A1 0.323 ns (at most 0.32), _55004_/A1 0.3202 ns (at most 0.32)
+   PASS  parasitics   3 of 3 items passed, 553 s
+   PASS  corners      11 of 11 items passed, 555 s
+   FAIL  slack        35 of 36 items passed, 556 s
+           fail setup/func/SS: -0.074834 ns (at least 0), u_history.redirect_select[11]$_SDFF_PN0_/QN to u_history.global_history[206]$_SDFFE_PP0P_/D; 45 of 23515 endpoints miss, by 1.523 ns in all
+   PASS  ir           2 of 2 items passed, 736 s
+
+The static drop is now 0.67% on VDD (4.68 mV) and 0.63% on VSS
+(4.39 mV), against 2.38% and 2.37% on the previous grid, with the margin
+under 2% that the grid was designed for (``ir/VDD.log``). Sign-off's
+setup figure equals the ECO stage's own extraction (-74.8 ps) to the
+tenth of a picosecond. None of the ten constant outputs' buffers is
+among the slew misses. The clocks check passed every item but clock slew
+at TT::
+
+   FAIL  clocks       14 of 16 items passed, 961 s
+           fail slew/func/TT: 76.556 ps (at most 60), u_history.u_checkpoints.g_entry[13].data[186]$_DFF_P_/CLK; 1 of 11098 pins over
+
+One pin is over, against seven before, but by more. It is the far flop
+of checkpoint entry 13, whose ``BUFx16f`` branch buffer (71.5 ps
+estimated at SS at the tree stage) drives other buffers as well as flops,
+so the leaf-buffer move does not reach it. Hold at FF is +8.8 ps before
+the ECO, and routing (the router's checker, opens, shorts) passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-final (previous layout, after its ECO)
+     - preeco (new layout, before its ECO)
+   * - static drop, VDD and VSS
+     - 2.38%, 2.37%
+     - 0.67%, 0.63%
+   * - slew over 320 ps at SS
+     - 11 pins
+     - 59 pins (the ECO's work)
+   * - setup at SS
+     - +29.5 ps
+     - -74.8 ps (the ECO's work)
+   * - hold at FF
+     - +3.7 ps
+     - +8.8 ps
+   * - clock slew at TT
+     - 61.9 ps, 7 pins over
+     - 76.6 ps, 1 pin over
+   * - power at TT (estimate)
+     - 69.3 mW
+     - 69.3 mW
+
 Not run or not measured
 -----------------------
 
-The ECO, the views, the sign-off command and the own checks on the new
-layout, and so the IR drop, slew, clock and hold figures that the fixes
-were made for, the views check and the test top on real views, and the
-clean rebuild's verdict. The stand-by figures are those of signoff-final
-in the README.
+The end of the ECO stage's route, the views, a whole sign-off run and the
+own checks on the new layout (so the own clock check on sign-off's
+parasitics and its negative run), the views check and the test top on
+real views, and the clean rebuild's verdict. The preeco run left out the
+function, logic, decks and project groups.

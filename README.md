@@ -56,33 +56,35 @@ b597f7d) routed clean, but its ECO stage had not ended when these figures
 were written, so no database of the current layout has had a whole
 sign-off run. The table gives the last whole sign-off run of the previous
 layout (signoff-final, commit 6f86dab, die 232.74 x 156.60 um) and what
-clean-2 reached, with estimated parasitics before detailed routing. The runs
+clean-2 reached. Its routed database before the ECO had the sign-off
+command's timing and layout groups (preeco); other clean-2 figures are on
+estimated parasitics before detailed routing. The runs
 are described in [bpu runs](runs/index.rst) and the closure run in
 [closure runs](runs/closure.rst). Figures that pass through an SRAM rest
 on its typical-only Liberty and are estimates.
 
 | target | specification | signoff-final (previous layout) | clean-2 before detailed routing |
 |---|---|---|---|
-| core clock, setup at SS | 1066.6 ps, slack at least 0 | +29.5 ps (TT +179.6, FF +244.7) | +31.1 ps after global route |
-| hold at FF (and SS, TT) | slack at least 0 | +3.7 ps (SS +20.0, TT +11.5) | +10.7 ps after global route |
+| core clock, setup at SS | 1066.6 ps, slack at least 0 | +29.5 ps (TT +179.6, FF +244.7) | -74.8 ps before the ECO (preeco), +20.1 ps on the ECO's estimate |
+| hold at FF (and SS, TT) | slack at least 0 | +3.7 ps (SS +20.0, TT +11.5) | +8.8 ps before the ECO (preeco) |
 | register port clock, scan shift clock | 4 ns, 10 ns | met in both modes | not run |
 | latency, no training pending | at most 8 cycles | 7 (bench) | RTL unchanged |
 | blocks per 1,000 cycles, no training | at least 1000 | 1000 (bench) | RTL unchanged |
 | blocks per 1,000 cycles, one update per eight blocks | at least 800 | 800 (bench) | RTL unchanged |
 | clock insertion delay at SS | at most 350 ps | 307 ps mean arrival (sign-off) | 315.2 ps latest, estimated at the tree |
 | clock skew at SS | at most 80 ps | 94 ps (sign-off), open | 68.4 ps, estimated at the tree |
-| clock slew at TT | at most 60 ps | 61.9 ps, open | not measured |
+| clock slew at TT | at most 60 ps | 61.9 ps, 7 pins over, open | 76.6 ps, 1 pin over (preeco), open |
 | history loop setup slack at SS | at least 53 ps | 444 ps (own check) | 136.3 ps at placement |
 | SLVT share of cells | at most 25% | 10.4% | 6.0% at placement |
 | utilization at the floorplan | 54% | 54.05% | 54.06% |
 | outline | width 1.5 times height | 232.74 x 156.60 um, 1.486, open | 234.90 x 156.60 um, 1.5 |
-| static IR drop | at most 2% a rail | 2.38% VDD, 2.37% VSS, open | not measured |
-| slew | Liberty's and 320 ps | 11 pins over, open | not measured |
+| static IR drop | at most 2% a rail | 2.38% VDD, 2.37% VSS, open | 0.67% VDD, 0.63% VSS (preeco) |
+| slew | Liberty's and 320 ps | 11 pins over, open | 59 pins over before the ECO (preeco) |
 | cells | about 50,000 planned | 39,174 synthesized, 43,248 placed | 39,454 placed, with taps 44,235 |
 | SRAMs | nine 256 x 128 | nine `fakeram_256x128` | nine |
 | line and branch coverage | at least 90% | 99.13% and 96.97% | RTL unchanged |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | RTL unchanged |
-| power at TT on the workload (estimate) | | 69.3 mW, 60.8 mW of it the SRAMs | not run |
+| power at TT on the workload (estimate) | | 69.3 mW, 60.8 mW of it the SRAMs | 69.3 mW (preeco) |
 
 ## Status
 
@@ -126,7 +128,10 @@ Open:
   previous layout, and the ECO stage's own route of 4,280 nets had not
   ended when these figures were written. The router now writes its
   markers after every round.
-- ir, clocks and electrical stay open until the new layout is signed off.
+- The new grid meets the drop with margin (0.67%, preeco), so ir is
+  closed on the routed layout, though not yet in a whole sign-off run.
+  Clock slew (one pin at 76.6 ps on checkpoint entry 13's branch), slew
+  and setup before the ECO are in `signoff/pending`.
 - The clean rebuild (`make signoff` end to end) has not finished.
 - The Liberty models carry no OCV derate, and a top that times them with
   ideal clocks reads 20 to 90 ps more slack than the block's own port
