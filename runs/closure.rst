@@ -173,8 +173,8 @@ estimate to +20.1 ps of setup and +12.4 ps of hold with few cells::
 The 44 cells are 29 slew buffers, 2 timing buffers, 2 clones and 11 hold
 buffers. The 1 um neighbourhood brought in 4,059 of the 4,280 nets, and
 the stage's detailed route treats each of them as a new net: its first
-round stood at 13,467 violations at 70% after about 20 minutes, and it had not
-ended when this record was written. The neighbourhood should be narrowed
+round ended at 23,693 violations after about 30 minutes, and the second
+round was running when this record was written. The neighbourhood should be narrowed
 to the cells that touch a new cell's row and site span, or the nets taken
 in only after a DRT-1231 names them.
 
