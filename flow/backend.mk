@@ -56,7 +56,7 @@ eco:   $(FLOW_DIR)/$(FINAL).odb
 
 # Clock trees
 $(FLOW_DIR)/4_1_cts.md5: $(FLOW_DIR)/3_3_place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/scan_reorder.tcl $(SDC_FILES),$(CLOCK_VT) $(CLOCK_GATE_CELL) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SCAN_CHAINS) $(SYNC_FIRST_PATTERN))
+	$(call stamp,$< flow/cts.tcl flow/scan_reorder.tcl $(SDC_FILES) $(SETRC_TCL) $(KIT_SETRC_TCL),$(WIRE_R_SCALE) $(WIRE_C_SCALE) $(CLOCK_VT) $(CLOCK_GATE_CELL) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(SCAN_CHAINS) $(SYNC_FIRST_PATTERN))
 
 $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/4_1_cts.md5 | $(KIT_LIBS)
 	$(call run_tool,4_1_cts,$(OPENROAD) flow/cts.tcl)
@@ -64,7 +64,7 @@ $(FLOW_DIR)/4_1_cts.odb: $(FLOW_DIR)/4_1_cts.md5 | $(KIT_LIBS)
 
 # Repair with the trees built
 $(FLOW_DIR)/4_cts.md5: $(FLOW_DIR)/4_1_cts.odb FORCE
-	$(call stamp,$< flow/cts_repair.tcl $(SDC_FILES),$(HOLD_MARGIN) $(SETUP_MARGIN) $(DONT_USE))
+	$(call stamp,$< flow/cts_repair.tcl $(SDC_FILES) $(SETRC_TCL) $(KIT_SETRC_TCL),$(WIRE_R_SCALE) $(WIRE_C_SCALE) $(HOLD_MARGIN) $(SETUP_MARGIN) $(DONT_USE))
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.md5 | $(KIT_LIBS)
 	$(call run_tool,4_2_cts_repair,$(OPENROAD) flow/cts_repair.tcl)
@@ -72,7 +72,7 @@ $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/4_cts.md5 | $(KIT_LIBS)
 
 # Global route, repair and antennas
 $(FLOW_DIR)/5_1_grt.md5: $(FLOW_DIR)/4_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl $(SDC_FILES),$(SIGNAL_LAYERS) $(HOLD_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN) $(DONT_USE))
+	$(call stamp,$< flow/route.tcl $(SDC_FILES) $(SETRC_TCL) $(KIT_SETRC_TCL),$(WIRE_R_SCALE) $(WIRE_C_SCALE) $(SIGNAL_LAYERS) $(HOLD_MARGIN) $(ROUTE_SETUP_MARGIN) $(ROUTE_SLEW_MARGIN) $(ROUTE_CAP_MARGIN) $(DONT_USE))
 
 $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/5_1_grt.md5 | $(KIT_LIBS)
 	$(call run_tool,5_1_grt,env ROUTE_STEP=global $(OPENROAD) flow/route.tcl)
@@ -95,13 +95,14 @@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR
 
 # Timing ECO on the routed design, then filler and GDS again
 $(FLOW_DIR)/$(FINAL).md5: $(FLOW_DIR)/6_final.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/finish.tcl $(SDC_FILES),$(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_SLEW) $(FILL_CELLS) $(SIGNAL_LAYERS) $(DROUTE_END_ITER) $(DONT_USE))
+	$(call stamp,$< flow/eco.tcl flow/eco_route.sh flow/finish.tcl $(SDC_FILES) $(SETRC_TCL) $(KIT_SETRC_TCL),$(WIRE_R_SCALE) $(WIRE_C_SCALE) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_SLEW) $(FILL_CELLS) $(SIGNAL_LAYERS) $(DROUTE_END_ITER) $(DONT_USE))
 
 $(addprefix $(FLOW_DIR)/$(FINAL),.odb .def .v .gds) &: $(FLOW_DIR)/$(FINAL).md5 | $(KIT_LIBS)
 	$(call run_tool,7_0_eco_extract,env ECO_STEP=extract $(OPENROAD) flow/eco.tcl)
 	$(call run_tool,7_1_eco,env ECO_STEP=repair $(OPENROAD) flow/eco.tcl)
+	$(call run_tool,7_2_eco_route,env FLOW_DIR=$(FLOW_DIR) LOG_DIR=$(LOG_DIR) flow/eco_route.sh $(OPENROAD))
 	@cat $(FLOW_DIR)/7_eco.rpt
-	$(call run_tool,7_2_eco_finish,env FINISH_FROM=7_1_eco FINISH_TO=$(FINAL) $(OPENROAD) flow/finish.tcl)
+	$(call run_tool,7_3_eco_finish,env FINISH_FROM=7_2_eco_route FINISH_TO=$(FINAL) $(OPENROAD) flow/finish.tcl)
 
 # Layout picture, for the run records
 picture: $(FLOW_DIR)/$(FINAL).odb

@@ -20,7 +20,12 @@ SC_LEFS       := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt
 MACRO_NAME    := fakeram_256x128
 MACRO_LEF     := $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
 MACRO_LIB     := $(LIB_SRC_DIR)/$(MACRO_NAME).lib
-SETRC_TCL     := $(PLATFORM_DIR)/setRC.tcl
+KIT_SETRC_TCL := $(PLATFORM_DIR)/setRC.tcl
+# The flow's estimates use the kit's wire RC scaled to the sign-off
+# extraction (flow/wire_rc.tcl says how the factors were found).
+SETRC_TCL     := flow/wire_rc.tcl
+WIRE_R_SCALE  := 1.5
+WIRE_C_SCALE  := 1.05
 
 # Liberty, one list per corner; the flops come from the first Vt (LVT)
 lib_vt_names = $(foreach vt,$(VT_TAGS),\

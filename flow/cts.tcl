@@ -120,6 +120,61 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts $report "$leaves_moved leaf buffers moved to the centre of their sinks"
 
+# Registers on branch nets
+# The builder hangs an odd register straight on a branch buffer that also
+# drives leaf buffers (four nets of the checkpoint entries; one such register
+# sat 90 um from its BUFx16f and read 76.6 ps of clock slew at TT at
+# sign-off). Each register on a branch net gets the leaf level that the
+# builder skipped: a leaf buffer of its own at the register, so that its
+# clock comes through as many buffers as its neighbours' and the long wire is
+# driven by the branch buffer into one buffer input.
+set branch_leaves 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set buffers 0
+  set registers {}
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      continue
+    }
+    if {[string match clkload* [[$term getInst] getName]]} {
+      continue
+    }
+    set master [[$term getInst] getMaster]
+    if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+      incr buffers
+    } elseif {[string match *DF* [$master getName]]} {
+      lappend registers $term
+    }
+  }
+  if {!$buffers} {
+    continue
+  }
+  set driver_box [$inst getBBox]
+  set driver_x [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+  set driver_y [expr {([$driver_box yMin] + [$driver_box yMax]) / 2}]
+  foreach term $registers {
+    set sink [$term getInst]
+    set box [$sink getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    insert_buffer -load_pins [get_pins [$sink getName]/[[$term getMTerm] getName]] \
+      -buffer_cell BUFx4_ASAP7_75t_$vt -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name clkbuf_branch_leaf_$branch_leaves
+    puts $report [format "register %s on branch net %s: leaf buffer added, %.1f um from the branch buffer" \
+      [$sink getName] [$net getName] [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / 1000.0}]]
+    incr branch_leaves
+  }
+}
+detailed_placement
+puts $report "$branch_leaves registers on branch nets given a leaf buffer"
+
 # Root buffer beside the core_clk pin
 # The tree builder puts its root buffers at the centre of the sinks, so the
 # port itself would drive the wire from the corner. A strong buffer next to the

@@ -5,8 +5,12 @@
 # ECO_STEP=repair: the routed database with that SPEF; slew, setup and hold
 #   repair; the new and changed cells legalized with every other cell locked;
 #   the wires of every net whose pins changed or moved destroyed; incremental
-#   global route and detailed route of those nets only. Then the result is
-#   extracted again for the figures after the ECO.
+#   global route of those nets. Writes 7_1_eco.odb.
+# ECO_STEP=route: detailed route of 7_1_eco.odb, where only the destroyed
+#   nets lack wires. Nets whose pins are listed in 7_eco_noaccess.txt (pins
+#   that an earlier try stopped on, DRT-1231; flow/eco_route.sh) lose their
+#   wires first. Writes 7_2_eco_route.odb, then extracts it again for the
+#   figures after the ECO.
 set flow_dir $::env(FLOW_DIR)
 set step $::env(ECO_STEP)
 set_thread_count $::env(NUM_THREADS)
@@ -21,7 +25,7 @@ foreach lib $::env(FAST_LIBS) {
   read_liberty -corner ff $lib
 }
 read_liberty -corner ff $::env(MACRO_LIB)
-read_db $flow_dir/6_final.odb
+read_db $flow_dir/[expr {$step eq "route" ? "7_1_eco" : "6_final"}].odb
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -31,6 +35,68 @@ if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $flow_dir/7_eco_before.spef
+  exit
+}
+
+if {$step eq "route"} {
+  set block [ord::get_db_block]
+  set report [open $flow_dir/7_eco.rpt a]
+  set start [clock seconds]
+  set extra 0
+  if {[file exists $flow_dir/7_eco_noaccess.txt]} {
+    set handle [open $flow_dir/7_eco_noaccess.txt]
+    set pins [split [string trim [read $handle]] \n]
+    close $handle
+    foreach pin $pins {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        puts "Error: no instance for the pin $pin in 7_eco_noaccess.txt"
+        exit 1
+      }
+      set term [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        puts "Error: no net on the pin $pin in 7_eco_noaccess.txt"
+        exit 1
+      }
+      set wire [[$term getNet] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr extra
+      }
+    }
+  }
+  puts $report "\nroute try: [expr {[info exists pins] ? [llength $pins] : 0}] pins without access from earlier tries (DRT-1231), $extra more nets unrouted"
+  flush $report
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock M6-M7
+  detailed_route -output_drc $flow_dir/7_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+  set drc_lines 0
+  if {[file exists $flow_dir/7_eco_drc.rpt]} {
+    set handle [open $flow_dir/7_eco_drc.rpt]
+    set drc_lines [llength [regexp -all -inline {violation type} [read $handle]]]
+    close $handle
+  }
+  puts $report "router violations after the ECO route: $drc_lines"
+  puts $report "detailed route time: [expr {[clock seconds] - $start}] s"
+  write_db $flow_dir/7_2_eco_route.odb
+
+  # Figures after the ECO, on a new extraction (after the database is
+  # written, since extraction drops the router's patches)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $flow_dir/7_eco_after.spef
+  read_spef -corner ss $flow_dir/7_eco_after.spef
+  read_spef -corner ff $flow_dir/7_eco_after.spef
+  set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+  puts $report "\nafter the ECO (extracted)"
+  foreach corner {ss ff} {
+    puts $report [format "%s setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+  puts $report [format "slew violations %d, capacitance violations %d (slew limit %s ps)" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $::env(ECO_MAX_SLEW)]
+  close $report
   exit
 }
 
@@ -151,39 +217,10 @@ foreach inst $moving {
     }
   }
 }
-# Neighbours of the moved cells
-# A new cell can block the access points of a pin next to it, and the router
-# then stops (DRT-1231) on a net that was not touched. Nets of every cell
-# within 1 um of a new or resized cell are routed again too.
-set boxes {}
-foreach inst $moving {
-  set box [$inst getBBox]
-  lappend boxes [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] \
-    [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 1000}]]
-}
-set neighbours 0
-if {[llength $boxes]} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach area $boxes {
-      lassign $area x1 y1 x2 y2
-      if {[$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2} {
-        foreach term [$inst getITerms] {
-          set net [$term getNet]
-          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
-            dict set touched [$net getName] $net
-            incr neighbours
-          }
-        }
-        break
-      }
-    }
-  }
-}
-
+# Nets beside the edits keep their wires. A new cell can still take the
+# access points of a pin next to it, and the router then stops (DRT-1231) on
+# a net that was not touched; the route step destroys those nets' wires too
+# and routes again (ECO_STEP=route below).
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -192,8 +229,8 @@ dict for {name net} $touched {
     incr destroyed
   }
 }
-puts $report [format "\nedits: %d cells added, %d resized, %d swapped for a Vt twin, %d removed; %d nets to reroute, %d of them beside moved cells (%d had wires)" \
-  [llength $added] [llength $resized] $swapped $removed [dict size $touched] $neighbours $destroyed]
+puts $report [format "\nedits: %d cells added, %d resized, %d swapped for a Vt twin, %d removed; %d nets to reroute (%d had wires)" \
+  [llength $added] [llength $resized] $swapped $removed [dict size $touched] $destroyed]
 foreach inst $added {
   puts $report "  added [$inst getName] [[$inst getMaster] getName]"
 }
@@ -202,25 +239,9 @@ foreach inst $resized {
 }
 flush $report
 
-# Route the touched nets
+# Global route of the touched nets; the detailed route runs in a session of
+# its own (ECO_STEP=route), so that it can be run again from here.
 global_route -end_incremental -congestion_report_file $flow_dir/7_eco_congestion.rpt
-detailed_route -output_drc $flow_dir/7_eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
-set drc_lines 0
-if {[file exists $flow_dir/7_eco_drc.rpt]} {
-  set handle [open $flow_dir/7_eco_drc.rpt]
-  set drc_lines [llength [regexp -all -inline {violation type} [read $handle]]]
-  close $handle
-}
-puts $report "router violations after the ECO route: $drc_lines"
-puts $report "ECO run time, repair to route: [expr {[clock seconds] - $start}] s"
-write_db $flow_dir/7_1_eco.odb
-
-# Figures after the ECO, on a new extraction (after the database is written,
-# since extraction drops the router's patches)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $flow_dir/7_eco_after.spef
-read_spef -corner ss $flow_dir/7_eco_after.spef
-read_spef -corner ff $flow_dir/7_eco_after.spef
-report_slack_summary "after the ECO (extracted)"
+puts $report "ECO run time, repair to global route: [expr {[clock seconds] - $start}] s"
 close $report
+write_db $flow_dir/7_1_eco.odb

@@ -9,7 +9,7 @@ OPENROAD      := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 YOSYS         := yosys
 
 export DESIGN_TOP NUM_FEATURES NUM_THREADS FLOW_DIR RTL_FILES FUNC_SDC SHIFT_SDC
-export TECH_LEF SC_LEFS MACRO_NAME MACRO_LEF MACRO_LIB SETRC_TCL SLOW_LIBS FAST_LIBS FLOP_LIB
+export TECH_LEF SC_LEFS MACRO_NAME MACRO_LEF MACRO_LIB SETRC_TCL KIT_SETRC_TCL WIRE_R_SCALE WIRE_C_SCALE SLOW_LIBS FAST_LIBS FLOP_LIB
 export DONT_USE SYNTH_PERIOD ABC_DRIVER ABC_LOAD TIEHI_CELL TIELO_CELL ABC_SCRIPT ADDER_MAP
 export CORE_UTIL CORE_ASPECT CORE_MARGIN MACRO_HALO MIN_CHANNEL PIN_LAYER_HOR PIN_LAYER_VER
 export SIGNAL_LAYERS CLOCK_LAYERS SITE TAP_CELL TAP_DISTANCE SCAN_CHAINS PLATFORM_DIR BANK_PATTERN LOCAL_PATTERN SYNC_FIRST_PATTERN
@@ -92,14 +92,14 @@ $(FLOW_DIR)/3_1_scan.odb: $(FLOW_DIR)/3_1_scan.md5
 
 # Global placement and chains
 $(FLOW_DIR)/3_2_gpl.md5: $(FLOW_DIR)/3_1_scan.odb FORCE
-	$(call stamp,$< flow/gpl.tcl flow/scan_stitch.tcl flow/common.tcl $(SDC_FILES),$(PLACE_DENSITY) $(SCAN_CHAINS) $(SYNC_FIRST_PATTERN))
+	$(call stamp,$< flow/gpl.tcl flow/scan_stitch.tcl flow/common.tcl $(SDC_FILES) $(SETRC_TCL) $(KIT_SETRC_TCL),$(WIRE_R_SCALE) $(WIRE_C_SCALE) $(PLACE_DENSITY) $(SCAN_CHAINS) $(SYNC_FIRST_PATTERN))
 
 $(FLOW_DIR)/3_2_gpl.odb: $(FLOW_DIR)/3_2_gpl.md5
 	$(call run_tool,3_2_gpl,$(OPENROAD) flow/gpl.tcl)
 
 # Placement and timing repair
 $(FLOW_DIR)/3_3_place.md5: $(FLOW_DIR)/3_2_gpl.odb FORCE
-	$(call stamp,$< flow/place.tcl flow/spares.tcl flow/place_report.tcl flow/common.tcl $(SDC_FILES) $(FAST_LIBS),$(PLACE_HOLD_MARGIN) $(SETUP_MARGIN) $(PLACE_SLEW_MARGIN) $(PLACE_CAP_MARGIN) $(SPARE_KINDS) $(SPARE_VT) $(SPARE_LOOP_SETS) $(SPARE_BAND_GROUPS) $(SPARE_INDEX_PATTERN) $(SPARE_HISTORY_PATTERN))
+	$(call stamp,$< flow/place.tcl flow/spares.tcl flow/place_report.tcl flow/common.tcl $(SDC_FILES) $(FAST_LIBS) $(SETRC_TCL) $(KIT_SETRC_TCL),$(WIRE_R_SCALE) $(WIRE_C_SCALE) $(PLACE_HOLD_MARGIN) $(SETUP_MARGIN) $(PLACE_SLEW_MARGIN) $(PLACE_CAP_MARGIN) $(SPARE_KINDS) $(SPARE_VT) $(SPARE_LOOP_SETS) $(SPARE_BAND_GROUPS) $(SPARE_INDEX_PATTERN) $(SPARE_HISTORY_PATTERN))
 
 $(FLOW_DIR)/3_3_place.odb: $(FLOW_DIR)/3_3_place.md5 | $(KIT_LIBS)
 	$(call run_tool,3_3_place,env QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/place.tcl)
