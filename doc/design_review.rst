@@ -191,3 +191,35 @@ yet, and the clock check of C2 waits for that sign-off run's parasitics.
        global and detailed routing.
      - ECO report of the layout run, with cells added, nets rerouted, run
        time and slack before and after
+   * - C5
+     - Detailed routing cost the first routed closure layout about 106 ps
+       of setup at SS against its global route (+31.1 to -74.8 ps). On the
+       same wiring the global-route estimates read +14.0 ps where the
+       extraction read -74.8 ps: the kit's wire values, correlated on other
+       designs, made the history unit's long select nets 20 to 30% too
+       fast.
+     - moderate
+     - The flow's estimates take the kit's wire resistance times 1.5 and
+       capacitance times 1.05, the factors that brought the estimate of
+       that wiring to -87.9 ps.
+     - setup after global route against sign-off's setup on the routed
+       layout of the next run
+   * - C6
+     - The only clock pin over 60 ps of slew at TT on the first routed
+       closure layout (76.6 ps) belonged to a register that the tree
+       builder hung straight on a branch buffer 90 um away; the leaf-buffer
+       move reaches only buffers that drive registers alone.
+     - moderate
+     - Each register on a branch net gets a leaf buffer of its own at the
+       register (four on that layout's tree).
+     - tree report, and sign-off's ``clocks`` check on the next run
+   * - C7
+     - The ECO's rule of routing every net of the cells within 1 um of an
+       edit took in 4,059 untouched nets for 80 edited cells, so its
+       detailed route was as slow as a full one (23,693 violations after
+       its first round).
+     - moderate
+     - Only the touched nets are routed; a stop on a pin without access
+       (DRT-1231) adds that pin's net and routes again from the same
+       global route.
+     - ECO report and route logs of the next run

@@ -559,7 +559,13 @@ Leaf clusters hold at most 12 sinks within 30 um. The tree builder's
 default clusters of up to 20 sinks and 50 um left one BUFx12f leaf with 18
 flops over 45 x 21 um at 61.9 ps of clock slew at TT, over the kit's 60 ps.
 Single clock pins are not buffered after the tree, since such buffers
-unbalance the leaves.
+unbalance the leaves. The builder can also hang an odd register straight on
+a branch buffer that drives leaf buffers, and such a register takes its
+clock one level early over a long wire (a checkpoint register 90 um from
+its ``BUFx16f`` read 76.6 ps of clock slew at TT). Each register on a branch
+net therefore gets the leaf level that was skipped: a ``BUFx4`` leaf buffer
+of its own at the register, which gives it as many buffers as its
+neighbours and leaves the long wire to the branch buffer.
 
 Hold at the SRAM pins
 ~~~~~~~~~~~~~~~~~~~~~
@@ -677,6 +683,22 @@ their leaf's centre, and each chain runs east through the lower leaves of
 its strip and back west through the upper ones.
 
 
+Parasitic estimates
+-------------------
+
+Placement, the tree and the repairs before routing judge timing on wire
+estimates, and the kit's layer values were correlated on other designs. On
+the first routed closure layout the global-route estimates read setup at
+SS 89 ps better than the extraction of the same wiring (+14.0 against
+-74.8 ps), with the long, buffered select nets of the history unit 20 to
+30% slower once extracted and wire capacitance 4.5% over the estimate in
+total. The flow therefore scales the kit's layer and via resistance by 1.5
+and its capacitance by 1.05 (``WIRE_R_SCALE``, ``WIRE_C_SCALE``), which
+made the same estimates read -87.9 ps, with -1,607 ps of total negative
+slack against the extraction's -1,523 ps. Repair before routing then sees
+the wiring about as it will be extracted, and the routing margin covers
+what remains.
+
 Metal ECOs
 ----------
 
@@ -734,8 +756,13 @@ stage reads the sign-off-style extraction of that database, repairs slew,
 setup and hold with buffers, sizing and Vt swaps, and legalizes the new and
 resized cells with every other cell locked. It then destroys the wires of
 every net whose pins changed or moved, and routes those nets alone by
-incremental global routing and detailed routing. A Vt twin keeps every pin
-where it was, so a swap needs no new wire. The same stage serves a
+incremental global routing and detailed routing. Nets beside the edits
+keep their wires. A new cell can take the access points of a pin next to
+it, and the router then stops on that pin (DRT-1231); the stage destroys
+that pin's net's wires as well and routes again from the same global route,
+up to four times. Taking in every net of the cells within 1 um of an edit
+instead made 4,059 of 4,280 nets new for the router on the first closure
+run. A Vt twin keeps every pin where it was, so a swap needs no new wire. The same stage serves a
 metal-only ECO after release, with the spare gates in place of new cells.
 
 

@@ -56,3 +56,16 @@ top-timing: $(TOP_DIR)/bpu_top.odb $(VIEWS_DIR)/bpu_ss.lib $(VIEWS_DIR)/bpu_ff.l
 	env TOP_STEP=ff TOP_DIR=$(TOP_DIR) $(VIEWS_OPENROAD) flow/top/top_timing.tcl > $(TOP_DIR)/top_timing_ff.log 2>&1 \
 	  || { tail -n 20 $(TOP_DIR)/top_timing_ff.log; exit 1; }
 	env TOP_STEP=table TOP_DIR=$(TOP_DIR) $(VIEWS_OPENROAD) flow/top/top_timing.tcl
+
+# Power and static drop at SS, for the integration notes
+# Sign-off's power check runs at TT; this runs its power and ir groups on the
+# final layout with the SS corner (signoff/bpu_power_ss.toml).
+.PHONY: power-ss
+power-ss: $(addprefix $(FLOW_DIR)/$(FINAL),.odb .gds)
+	signoff run signoff/bpu_power_ss.toml --only power,ir --out build/signoff/bpu_power_ss
+
+# Static drop map from the sign-off run's voltage tables (flow/drop_map.py)
+.PHONY: drop-map
+drop-map:
+	$(PYTHON) flow/drop_map.py $(SIGNOFF_DIR)/ir/VDD.voltage.csv $(SIGNOFF_DIR)/ir/VSS.voltage.csv \
+	  $(SIGNOFF_DIR)/ir/drop_map.png
