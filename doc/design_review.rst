@@ -202,8 +202,9 @@ yet, and the clock check of C2 waits for that sign-off run's parasitics.
      - The flow's estimates take the kit's wire resistance times 1.5 and
        capacitance times 1.05, the factors that brought the estimate of
        that wiring to -87.9 ps.
-     - setup after global route against sign-off's setup on the routed
-       layout of the next run
+     - clean-3: +54.9 ps at SS estimated at global route, +92.6 ps in
+       sign-off; hold moved the other way (+15.0 estimated, +1.6 ps in
+       sign-off at FF)
    * - C6
      - The only clock pin over 60 ps of slew at TT on the first routed
        closure layout (76.6 ps) belonged to a register that the tree
@@ -212,7 +213,8 @@ yet, and the clock check of C2 waits for that sign-off run's parasitics.
      - moderate
      - Each register on a branch net gets a leaf buffer of its own at the
        register (four on that layout's tree).
-     - tree report, and sign-off's ``clocks`` check on the next run
+     - tree report; clean-3's tree had no register on a branch net, and
+       sign-off read 40.7 ps of clock slew at TT at worst
    * - C7
      - The ECO's rule of routing every net of the cells within 1 um of an
        edit took in 4,059 untouched nets for 80 edited cells, so its
@@ -222,4 +224,5 @@ yet, and the clock check of C2 waits for that sign-off run's parasitics.
      - Only the touched nets are routed; a stop on a pin without access
        (DRT-1231) adds that pin's net and routes again from the same
        global route.
-     - ECO report and route logs of the next run
+     - ECO report of clean-3: 70 nets routed in one try, 2,468 s, clean
+       after four rounds

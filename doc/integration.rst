@@ -157,6 +157,70 @@ uncertainty 8 ps. Inputs are driven by ``BUFx2_ASAP7_75t_L``, the clocks by
 ``BUFx8_ASAP7_75t_L``, and every output drives 4 fF. ``core_rst_n`` and
 ``csr_rst_n`` are asynchronous and have no budget.
 
+What each budget leaves the chip is the budget itself: the block meets
+its share of the cycle with the slack below to spare, which the chip may
+not use unless the budgets are renegotiated.
+
+.. list-table:: Worst port slack of release 1.0 (clean-3), functional mode,
+   the block's own timing in sign-off and the placed test top (ps)
+   :header-rows: 1
+
+   * - ports
+     - block, setup at SS
+     - test top, setup at SS
+     - block, hold at FF
+     - test top, hold at FF
+   * - ``req_*`` (in and ``req_ready``)
+     - +155.1
+     - +201.8
+     - +17.0
+     - +69.9
+   * - ``pred_*`` (out)
+     - +208.8
+     - +254.1
+     - +85.1
+     - +108.6
+   * - ``redir_*`` (in)
+     - +92.6
+     - +162.1
+     - +1.6
+     - +53.0
+   * - ``ret_*`` (in and ``ret_ready``)
+     - +292.4
+     - +361.2
+     - +15.2
+     - +65.9
+   * - ``csr_*`` (data, without the reset)
+     - +1,986.4
+     - +2,020.1
+     - +18.1
+     - +33.3
+   * - ``scan_*``
+     - +191.5
+     - +261.2
+     - +21.9
+     - +53.1
+
+The block's figures are the worst sign-off slack of a path that starts or
+ends at a port of the group (``build/signoff/bpu/timing/func``); the
+test top's come from ``make top-timing`` on the release views, with a flop
+of the kit at each port, the budgets as its clock-to-output or setup
+time, ideal clocks, and the block's Liberty at SS and at FF, each read in
+a session of its own. The top reads 34 to 70 ps more setup slack and 15
+to 53 ps more hold slack. For hold, the block's constraints take the
+minimum external delay as 0 at the clock of its port registers, while
+the top's flop adds its own clock-to-output and wire before the pin (the
+40 to 50 ps at FF of a flop's clock-to-output make up most of the input
+groups' 51 to 53 ps). For setup, the model gives the clock tree as a
+minimum and maximum path without the 5% OCV derate that sign-off applies
+to the block's paths, and the top's ideal clock meets the model's
+registers at the favourable end of that range. So the chip should keep
+the block's budgets as they stand rather than take this slack, apply its
+own derate to the models, and clock the block at its mean register
+arrival. The worst hold path of the block, ``redir_tag[1]`` at +1.6 ps at
+FF, has the least room: the chip must not let an input change before
+the clock reaches the block's port registers (the minimum delay of 0).
+
 The scan flops check ``scan_in`` whatever ``scan_en`` is, so the
 functional mode times the scan ports too, at half of their chain's clock
 period on each side.
@@ -170,10 +234,61 @@ core's spine tap there. Its insertion delay inside the block is at most
 350 ps and its skew at most 80 ps at SS, both the specification's limits.
 Because the port budgets count from the clock at the block's registers,
 the chip times its side of every port with the spine tap plus that
-insertion delay. On the last signed-off layout (signoff-final) sign-off
-read a mean arrival of 307 ps and 94 ps of skew at SS. The current
-layout's figures will come from its sign-off run, and the README's table
-of targets holds the latest.
+insertion delay.
+
+.. list-table:: Clock arrival at the block's registers, release 1.0
+   (clean-3)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - source
+   * - ``core_clk`` mean arrival at the registers (ps)
+     - 264.0
+     - 205.9
+     - 175.3
+     - sign-off, ``clocks``
+   * - ``core_clk`` latest arrival, insertion by the plan's measure (ps)
+     - 307
+     -
+     -
+     - own ``clock_tree`` check, late arrivals with the 5% derate
+   * - ``core_clk`` skew (ps)
+     - 44 (own), 40.0 (sign-off)
+     -
+     -
+     - own check, sign-off
+   * - ``core_clk`` port register skew from the mean (ps)
+     - 18.4
+     - 13.8
+     - 12.0
+     - sign-off, 335 port registers
+   * - ``csr_clk`` mean arrival (ps)
+     - 98.2
+     - 76.0
+     - 64.7
+     - sign-off
+   * - ``csr_clk`` latest arrival and skew (ps)
+     - 111 and 11
+     -
+     -
+     - own check
+   * - worst register clock slew (ps)
+     -
+     - 40.7
+     -
+     - sign-off, limit 60 at TT
+
+The chip should balance its tree to the mean arrival of the port
+registers (264.0 ps at SS for ``core_clk``), which is what the budgets
+count from. The flow hangs the SRAM clock pins on tree nets that its
+estimates put 48 to 59 ps ahead of the register mean (see the design
+specification, Hold at the SRAM pins); on sign-off's parasitics they land
+from 0.9 ps ahead to 12.0 ps behind the mean (own check, release 1.0), so
+the hold buffers at the SRAM inputs carry that margin. No port path
+passes through an SRAM.
 
 ``csr_clk`` (250 MHz) enters on the west edge and is asynchronous to
 ``core_clk``. The block makes no clock of its own, so each port is timed to
@@ -245,8 +360,12 @@ The block has 16 scan chains. Chains 0 to 14 hold the ``core_clk`` flops
 and chain 15 holds the ``csr_clk`` flops, on ``scan_in[15:0]`` and
 ``scan_out[15:0]``, with ``scan_en`` high for shift. Shift runs at 100 MHz
 on both clocks. Every clock gate takes ``scan_en`` as its test enable, so
-every flop shifts. ``scan_en`` must be low in functional mode. The chain
-lengths come from the scan step's report in the build.
+every flop shifts. ``scan_en`` must be low in functional mode. In release
+1.0 chains 0 to 14 hold 735 or 736 flops each (eight of 736, seven of
+735) and chain 15 holds 65, 11,098 flops in all
+(``build/views/bpu_scan_chains.txt``). Every stage inverts, so the
+parity at each flop is in the chain file; the own ``scan_shift`` check
+shifted a pattern through all 16 chains of the final netlist.
 
 
 Power
@@ -299,13 +418,11 @@ What the views leave out
 * The SRAM's Liberty is typical only, so every figure that passes through
   an SRAM, including the SRAMs' share of the power, is an estimate.
 * The Liberty models carry no OCV derate, and they give the clock tree as
-  a minimum and maximum path. A top that times them with ideal clocks
-  takes the favourable end of that range, where the block's own port
-  timing counts from the mean arrival at its port registers. On views made
-  from a globally routed database, the placed test top read 20 to 90 ps
-  more slack than the block's own port timing in every port group, for
-  setup and hold alike. The chip should apply its own 5% derate to the
-  models and clock the block at its mean arrival.
+  a minimum and maximum path. On the release views the placed test top
+  read 34 to 70 ps more setup slack and 15 to 53 ps more hold slack than
+  the block's own port timing (table under Port timing). The chip should
+  apply its own 5% derate to the models and clock the block at its mean
+  arrival.
 
 
 Status

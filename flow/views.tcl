@@ -16,7 +16,11 @@ if {$step eq "abstract"} {
 
   # Abstract and netlist
   write_abstract_lef -bloat_occupied_layers $views_dir/$top.lef
+  # Copies keep their source's time, which would leave the views older than
+  # the database that they come from and make every later target rebuild
+  # them; each copy is stamped with the time it was made.
   file copy -force $flow_dir/$::env(VIEW_SOURCE).v $views_dir/$top.v
+  file mtime $views_dir/$top.v [clock seconds]
 
   # Constraints
   # The hand-off SDC is the functional mode as timed here, flattened to plain
@@ -47,9 +51,11 @@ if {$step eq "abstract"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $views_dir/${top}_ss.spef
   file copy -force $views_dir/${top}_ss.spef $views_dir/${top}_ff.spef
+  file mtime $views_dir/${top}_ff.spef [clock seconds]
 
   # GDS
   file copy -force $flow_dir/$::env(VIEW_SOURCE).gds $views_dir/$top.gds
+  file mtime $views_dir/$top.gds [clock seconds]
 
   # Shift mode constraints
   # OpenSTA has no command that drops the functional constraints, so a second

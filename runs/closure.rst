@@ -1,6 +1,9 @@
 Closure runs clean-1 and clean-2
 ================================
 
+The run after these, clean-3, closed what they left open and became
+release 1.0; it is recorded in `Closure run clean-3 <clean3.rst>`__.
+
 The first whole sign-off run (signoff-final, on the database of eco-0606)
 ended with ir, clocks and electrical failed and the clock skew in doubt.
 Every fix that we could justify went into one new layout run from

@@ -163,6 +163,15 @@ Runs before detailed routing use estimated wire parasitics.
      - 0
      -
      - 7,155.9 (placement)
+   * - clean-3
+     - closure run at ff6c7d5, routed clean in seven rounds, ECO of 35
+       cells; release 1.0 (SIGNOFF PASS with the release bars)
+     - +92.6
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 7,666.0
 
 Cell areas leave out taps and the SRAMs (12,640.3 um2). The TNS column is
 in ps. From route-0355 on, timing is sign-off's, on its own extraction, and
@@ -179,6 +188,8 @@ Records
 - `Sign-off run signoff-final <signoff.rst>`__
 - `Own checks on spoiled inputs <own_checks.rst>`__
 - `Closure runs clean-1 and clean-2 <closure.rst>`__
+- `Closure run clean-3 <clean3.rst>`__
+- `Release 1.0 <release.rst>`__
 
 RTL freeze
 ----------

@@ -1,0 +1,88 @@
+Release 1.0
+===========
+
+Release 1.0 of ``bpu`` is the database of run clean-3, judged by the
+sign-off command with its release bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - commit
+     - run time
+     - verdict
+   * - ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone with an
+       empty build folder, eight threads (run clean-3)
+     - ff6c7d5
+     - 10,878 s from the start to the end of the own checks, of which
+       about 1,120 s the sign-off command
+     - SIGNOFF FAIL, 25 passed; slack, clocks and electrical failed only
+       on their pending rows, under which nothing failed any more; the
+       six own checks passed
+   * - ``signoff run signoff/bpu.toml --release`` on the same build
+     - ad31dda
+     - 1,130 s
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
+
+Between the two commits only ``signoff/pending`` (emptied, because the
+sign-off command asks for a row that no longer covers a failure to be
+removed), ``runs/signoff.csv`` (the figures that clean-3 recorded),
+``doc/`` and two make targets that no stage of ``make signoff`` uses
+(``power-ss``, ``drop-map``, with ``signoff/bpu_power_ss.toml`` and
+``flow/drop_map.py``) changed. No input of synthesis, layout, the ECO or
+the views changed, so the release run judged exactly what ``make
+signoff`` had built at ff6c7d5. A second ``make signoff`` on a fresh
+clone of ad31dda was not run: it takes three hours, and the session had
+not that much left.
+
+The release run's summary::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 61 s
+   PASS  structure    7 of 7 items passed, 77 s
+   PASS  design       14 of 14 items passed, 78 s
+   PASS  bench        16 of 16 items passed, 88 s
+   PASS  coverage     3 of 3 items passed, 96 s
+   PASS  equiv        6 of 6 items passed, 189 s
+   PASS  mutants      2 of 2 items passed, 264 s
+   PASS  parasitics   3 of 3 items passed, 289 s
+   PASS  electrical   13 of 13 items passed, 290 s
+   PASS  corners      11 of 11 items passed, 298 s
+   PASS  placement    4 of 4 items passed, 299 s
+   PASS  slack        36 of 36 items passed, 300 s
+   PASS  grid         7 of 7 items passed, 338 s
+   PASS  crossings    6 of 6 items passed, 340 s
+   PASS  macros       7 of 7 items passed, 358 s
+   PASS  gatesim      24 of 24 items passed, 361 s
+   PASS  lvs          7 of 7 items passed, 508 s
+   PASS  power        4 of 4 items passed, 571 s
+   PASS  exceptions   3 of 3 items passed, 713 s
+   PASS  constrained  19 of 19 items passed, 714 s
+   PASS  clocks       16 of 16 items passed, 714 s
+   PASS  sdc          21 of 21 items passed, 715 s
+   PASS  ir           2 of 2 items passed, 902 s
+   PASS  routing      6 of 6 items passed, 934 s
+   PASS  drc          3 of 3 items passed, 1060 s
+   PASS  rtl          6 of 6 items passed, 1115 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: bench_latency_cycles=7 bench_blocks_per_kcycle=1000 bench_blocks_per_kcycle_training=800 bench_cycles=3254 synth_cells=39190 die_area_um2=36785 core_area_um2=34784 cell_area_um2=7666 wire_length_um=4.9443e+05 power_mw=68.555 period_ns=1.0666 setup_slack_ns=0.092556 hold_slack_ns=0.001624 timed_endpoints=47370 exceptions=11 excepted_endpoints=392 max_delays_ns=1
+   SIGNOFF PASS bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The notes that the run printed, in short: the SRAM's Liberty is typical
+only, so paths through it, its power and the drop are estimates; the kit
+has no LVS deck, so LVS traced the GDS's metal and vias to the cells'
+pins; the DRC deck ran on 77 of the die's 384 windows and 36,205 markers
+in 16 rules that stock blocks break too were not judged; the RTL match
+and equivalence compared with ``scan_en`` = 0; activity comes from a run
+without cell delays.
+
+The figures of the release are in the README's table of targets and in
+`Closure run clean-3 <clean3.rst>`__; ``runs/signoff.csv`` holds the
+recorded ones, which the release run compared (record, 19 of 19).
+
+The views of the release are those of ``make views`` on clean-3's final
+database (``build/views``): LEF abstract, GDS, netlist, SPEF at SS and FF,
+SDC of both modes, the model SDC, Liberty at SS and FF, each in a session
+of its own, and the scan chain order. They are built, not committed.

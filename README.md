@@ -10,10 +10,11 @@ table sit in nine 256 x 128 SRAMs (`fakeram_256x128`). The block runs at
 937.5 MHz (1066.6 ps) on `core_clk`, with a register port on its own
 250 MHz `csr_clk`, and is built flat in ASAP7 on a die of 234.90 x 156.60 um.
 
-![placed design of the closure run](runs/place_clean2.png)
+![routed layout of release 1.0](runs/final_clean3.png)
 
-The picture is the placed block of the closure run (clean-2): the nine
-SRAMs in a row along the north edge and the logic band below them.
+The picture is the routed block of release 1.0 (run clean-3): the nine
+SRAMs in a row along the north edge, the logic band below them, and the
+M5 to M7 signal wiring (supplies hidden).
 
 | document | contents |
 |---|---|
@@ -45,102 +46,97 @@ result below. Nothing is fetched from a registry.
 | `make views-check`, `make views-check-negative` | the abstract against the die and the pin plan, and the same check on a spoiled abstract, which it must fail |
 | `make top-timing` | a small top that places the block from its LEF and times its ports from its Liberty, at SS for setup and FF for hold |
 | `make signoff` | a clean rebuild to the views, `signoff run signoff/bpu.toml`, then the own checks (`SIGNOFF_ARGS=--record` after a change that moves the recorded figures) |
+| `make power-ss`, `make drop-map` | sign-off's power and drop at SS (`signoff/bpu_power_ss.toml`), and a picture of the static drop of the last sign-off run |
 
 `build/` is where every output goes. A stage reruns when the content of
 its inputs or its settings changes.
 
+
 ## Results
 
-The closure run (clean-2, `make signoff` on a fresh clone at commit
-b597f7d) routed clean, but its ECO stage had not ended when these figures
-were written, so no database of the current layout has had a whole
-sign-off run. The table gives the last whole sign-off run of the previous
-layout (signoff-final, commit 6f86dab, die 232.74 x 156.60 um) and what
-clean-2 reached. Its routed database before the ECO had the sign-off
-command's timing and layout groups (preeco); other clean-2 figures are on
-estimated parasitics before detailed routing. The runs
-are described in [bpu runs](runs/index.rst) and the closure run in
-[closure runs](runs/closure.rst). Figures that pass through an SRAM rest
-on its typical-only Liberty and are estimates.
+Release 1.0 is the database of run clean-3: `make signoff
+SIGNOFF_ARGS=--record` on a fresh clone of commit ff6c7d5 with an empty
+build folder, at the pinned eight threads, 3 h 1 min end to end. Its
+sign-off run passed every check of the design and failed only on three
+pending rows left from the run before, under which nothing failed any
+more. With the rows removed (commit ad31dda, which changes no input of the
+layout), `signoff run signoff/bpu.toml --release` judged the same database:
+SIGNOFF PASS (29 passed; frozen, antenna, rebuilt, levels and faults not applicable). The record is [release 1.0](runs/release.rst), the run
+[closure run clean-3](runs/clean3.rst), and all runs are listed in
+[bpu runs](runs/index.rst). Timing is sign-off's, on its own extraction,
+at SS (0.63 V, 100 C) for setup and FF for hold unless a corner is named.
+Figures that pass through an SRAM rest on its typical-only Liberty and
+are estimates.
 
-| target | specification | signoff-final (previous layout) | clean-2 before detailed routing |
+| target | specification | release 1.0 (clean-3) | source |
 |---|---|---|---|
-| core clock, setup at SS | 1066.6 ps, slack at least 0 | +29.5 ps (TT +179.6, FF +244.7) | -74.8 ps before the ECO (preeco), +20.1 ps on the ECO's estimate |
-| hold at FF (and SS, TT) | slack at least 0 | +3.7 ps (SS +20.0, TT +11.5) | +8.8 ps before the ECO (preeco) |
-| register port clock, scan shift clock | 4 ns, 10 ns | met in both modes | not run |
-| latency, no training pending | at most 8 cycles | 7 (bench) | RTL unchanged |
-| blocks per 1,000 cycles, no training | at least 1000 | 1000 (bench) | RTL unchanged |
-| blocks per 1,000 cycles, one update per eight blocks | at least 800 | 800 (bench) | RTL unchanged |
-| clock insertion delay at SS | at most 350 ps | 307 ps mean arrival (sign-off) | 315.2 ps latest, estimated at the tree |
-| clock skew at SS | at most 80 ps | 94 ps (sign-off), open | 68.4 ps, estimated at the tree |
-| clock slew at TT | at most 60 ps | 61.9 ps, 7 pins over, open | 76.6 ps, 1 pin over (preeco), open |
-| history loop setup slack at SS | at least 53 ps | 444 ps (own check) | 136.3 ps at placement |
-| SLVT share of cells | at most 25% | 10.4% | 6.0% at placement |
-| utilization at the floorplan | 54% | 54.05% | 54.06% |
-| outline | width 1.5 times height | 232.74 x 156.60 um, 1.486, open | 234.90 x 156.60 um, 1.5 |
-| static IR drop | at most 2% a rail | 2.38% VDD, 2.37% VSS, open | 0.67% VDD, 0.63% VSS (preeco) |
-| slew | Liberty's and 320 ps | 11 pins over, open | 59 pins over before the ECO (preeco) |
-| cells | about 50,000 planned | 39,174 synthesized, 43,248 placed | 39,454 placed, with taps 44,235 |
-| SRAMs | nine 256 x 128 | nine `fakeram_256x128` | nine |
-| line and branch coverage | at least 90% | 99.13% and 96.97% | RTL unchanged |
-| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | RTL unchanged |
-| power at TT on the workload (estimate) | | 69.3 mW, 60.8 mW of it the SRAMs | 69.3 mW (preeco) |
+| core clock, setup | 1066.6 ps, slack at least 0 | +92.6 ps at SS (TT +203.9, FF +263.6) | sign-off |
+| hold | slack at least 0 | +1.6 ps at FF (SS +9.3, TT +6.4) | sign-off |
+| register port clock, scan shift clock | 4 ns, 10 ns | met in both modes at SS, TT and FF (shift setup +480.7 ps at SS) | sign-off |
+| latency, no training pending | at most 8 cycles | 7 | bench, in sign-off |
+| blocks per 1,000 cycles, no training | at least 1000 | 1000 | bench, in sign-off |
+| blocks per 1,000 cycles, one update per eight blocks | at least 800 | 800 | bench, in sign-off |
+| clock insertion delay at SS | at most 350 ps | 307 ps latest register arrival (sign-off's mean 264.0 ps) | own `clock_tree` check on sign-off's SPEF |
+| clock skew at SS | at most 80 ps | 44 ps (sign-off 40.0 ps) | own `clock_tree` check |
+| clock slew at TT | at most 60 ps | 40.7 ps | sign-off |
+| history loop setup slack at SS | at least 53 ps | 487.3 ps | own `history_loop` check |
+| SLVT share of cells | at most 25% | 9.1% | own `vt_share` check |
+| utilization at the floorplan | 54% | 54.06% | own `utilization` check |
+| outline | width 1.5 times height | 234.90 x 156.60 um, 1.500, 36,785 um2 (goal at most 36,786) | own check, sign-off goal |
+| static IR drop | at most 2% a rail | 0.667% VDD, 0.626% VSS at TT (estimate, SRAMs at 4 mW each) | sign-off |
+| slew | Liberty's and 320 ps | 276.2 ps worst at SS, no pin over | sign-off |
+| cells | about 50,000 planned | 39,190 synthesized, 42,786 after routing (taps and fillers aside) | sign-off, own `vt_share` check |
+| SRAMs | nine 256 x 128 | nine `fakeram_256x128` | |
+| line and branch coverage | at least 90% | 99.13% and 96.97% (RTL unchanged since the freeze) | sign-off |
+| mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (RTL unchanged) | sign-off |
+| power at TT on the workload | | 68.55 mW, 60.73 mW of it the SRAMs (estimate) | sign-off |
+| DRC, LVS, routing | clean | clean (the deck on 77 of 384 windows, as sign-off samples) | sign-off |
 
 ## Status
 
-The block is not signed off. The last whole sign-off run (signoff-open,
-the previous layout) ended in SIGNOFF OPEN with ir, clocks and electrical
-open. The closure run puts a fix for each into one new layout, and it has
-not reached sign-off.
+The block is signed off: release 1.0, the database of clean-3, has
+SIGNOFF PASS from the sign-off command with its release bars, with an
+empty `signoff/pending`, and the six own checks pass on it. Every class
+that the last sign-off of the previous layout left open (drop, slew, clock
+slew, clock skew) is closed at its cause; the closure records say how
+([closure runs clean-1 and clean-2](runs/closure.rst), [closure run
+clean-3](runs/clean3.rst)).
 
-Closed on the previous layout:
-- The full-size block (nine SRAMs, `NUM_FEATURES` = 8) routed to GDS at
-  1066.6 ps with no router violation, setup and hold met at SS, TT and FF
-  in both modes, the kit's DRC deck and sign-off's LVS clean.
-- The bench, coverage, mutants, gate-level simulation of both netlists,
-  equivalence, the RTL match, structure, crossings, placement, grid,
-  routing, power, constraints and goals passed in sign-off. The RTL is
-  frozen (see the runs).
-
-In the layout flow now, shown at placement and global route only:
-- The die is 234.90 x 156.60 um, width exactly 1.5 times height, and the
-  floorplan check holds the ratio to the database unit (it fails on the
-  old outline).
-- The power grid takes full six-row M5 to M8 stacks on 0.48 um M8 straps
-  every 6.4 um, with twice the M5 straps over the SRAMs.
-- Every constant output has its own tie cell, and placement repairs slew
-  20% under the limits.
-- The clock tree uses leaf clusters of 12 sinks within 30 um and moves
-  leaf buffers onto their sinks, with no buffers at single clock pins.
-- 64 spare gates of the history loop's kinds sit beside the index
-  registers, the global history and along the logic band.
-- The ECO stage inserts and sizes cells and routes only the touched nets.
-- The own clock check measures on sign-off's parasitics with late
-  arrivals at SS.
-- Views add the shift-mode SDC. An abstract check (`make views-check`,
-  seen failing on a spoiled LEF) and a placed test top (`make
-  top-timing`) were run on scratch views made from a placed and a
-  globally routed database, not yet on the real ones.
+What was run for release 1.0: the whole `make signoff` (synthesis,
+floorplan, grid, scan, placement, trees, routing, the ECO stage, the
+views, the sign-off command and the six own checks), then the release
+run of the sign-off command, the views check and its negative run, the
+test top's port timing at SS and FF, the SS power run, and CI on a fresh
+clone. What was not run: the own checks' negative runs on this layout
+(they were last run on the closure layout of the run before, see the
+own checks record), and a second `make signoff` on a fresh clone of the
+commit that emptied the pending list.
 
 Open:
-- Detailed routing of the new layout took 96 minutes (clean after eight
-  rounds, the first three of about 30 minutes each), against 55 on the
-  previous layout, and the ECO stage's own route of 4,280 nets had not
-  ended when these figures were written. The router now writes its
-  markers after every round.
-- The new grid meets the drop with margin (0.67%, preeco), so ir is
-  closed on the routed layout, though not yet in a whole sign-off run.
-  Clock slew (one pin at 76.6 ps on checkpoint entry 13's branch), slew
-  and setup before the ECO are in `signoff/pending`.
-- The clean rebuild (`make signoff` end to end) has not finished.
-- The Liberty models carry no OCV derate, and a top that times them with
-  ideal clocks reads 20 to 90 ps more slack than the block's own port
-  timing (scratch views, see the integration notes).
+- Hold at FF is +1.6 ps, where the closure plan aimed at about +10 ps
+  for the 4 to 6 ps that a chip's flat timing reads worse than the block
+  alone. The ECO's hold repair judged one net on an estimate that the
+  scaled wire values make slow (see the clean-3 record); a second ECO
+  round on its own extraction is the planned fix and has not been run.
+  The chip should time the block's inputs with that in mind.
+- The scaled wire values make the estimates before routing pessimistic
+  for setup (global route +54.9 ps, extracted +95.2 ps on clean-3) and
+  optimistic for hold (+15.0 against -0.0 ps at FF).
+- The locked limits file says cells = 100000 is "the ceiling at twice"
+  the planned ~50,000, while the sign-off command reads cells as the
+  planned size; it is left as it is.
+- The Liberty models carry no OCV derate and give the block's port
+  timing from the clock at its registers: the placed test top reads up to
+  70 ps more setup slack and 15 to 52 ps more hold slack than the block's
+  own port timing (see the integration notes).
 
 Known weaknesses:
 - The plan's double-width clock trunk breaks the deck's rule against even
   multiples of the minimum width, so the trunk has double spacing only.
 - The SRAM model is typical only, so every path through an SRAM and the
-  SRAMs' share of the power and IR figures are estimates.
-- A detailed route takes about 23 GB, so two layout runs can't route side
-  by side on this 48 GB machine.
+  SRAMs' share of the power and drop figures are estimates.
+- A detailed route takes about 21 to 23 GB, so two layout runs can't
+  route side by side on this 48 GB machine.
+- The views of release 1.0 were rebuilt by every later target that
+  needs them, because copied views kept their source's time; views.tcl
+  now stamps the copies (after the release).
