@@ -374,10 +374,38 @@ Power
 ``VDD`` and ``VSS`` are the M9 straps of the block's M8 and M9 mesh, and
 the chip's grid connects to them. Signals inside the block stop at M7.
 
-On the last signed-off layout the block drew 69.3 mW at TT on the
-workload, 60.8 mW of it in the SRAMs, an estimate from their typical-only
-model and the specification's 4 mW for each. The power at SS and the drop of the
-current grid will come from its sign-off run.
+.. list-table:: Power and static drop of release 1.0 (clean-3) on the
+   workload
+   :header-rows: 1
+
+   * - figure
+     - TT (0.7 V)
+     - SS (0.63 V)
+   * - total power (mW)
+     - 68.55
+     - 68.37
+   * - of it the nine SRAMs (mW, estimate)
+     - 60.73
+     - 60.73
+   * - internal, switching, leakage (mW)
+     - 27.66, 3.58, 1.31
+     - 27.09, 2.97, 2.31
+   * - clock network (mW)
+     - 3.39
+     - 3.57
+   * - static drop, VDD and VSS (share of the supply)
+     - 0.667%, 0.626%
+     - 0.823%, 0.773%
+   * - worst point
+     - ``g_bank[6]`` SRAM
+     - ``g_bank[6]`` SRAM
+
+TT is the sign-off run of the release; SS is ``make power-ss``, the same
+command's power and drop on the same database with ``[power] corner =
+"SS"``. The SRAMs' power is the specification's 4 mW for each plus what
+their typical-only Liberty states, so it does not change with the corner and every figure above that
+includes it is an estimate. The drop is static, from the M9 pins with
+ideal supplies; the map is ``runs/ir_drop_clean3.png``.
 
 The static drop inside the block is at most 2% on each rail, measured from
 the M9 pins at the workload's power plus 4 mW for each SRAM (the

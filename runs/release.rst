@@ -27,10 +27,12 @@ sign-off command with its release bars.
 
 Between the two commits only ``signoff/pending`` (emptied, because the
 sign-off command asks for a row that no longer covers a failure to be
-removed), ``runs/signoff.csv`` (the figures that clean-3 recorded),
-``doc/`` and two make targets that no stage of ``make signoff`` uses
-(``power-ss``, ``drop-map``, with ``signoff/bpu_power_ss.toml`` and
-``flow/drop_map.py``) changed. No input of synthesis, layout, the ECO or
+removed), ``runs/signoff.csv`` (the figures that clean-3 recorded), a
+first draft of ``runs/clean3.rst``, ``doc/plan.rst``,
+``doc/design_review.rst`` and two make targets that no stage of ``make
+signoff`` uses (``power-ss`` and ``drop-map`` in ``flow/views.mk``, with
+``signoff/bpu_power_ss.toml`` and ``flow/drop_map.py``) changed
+(``git diff --stat ff6c7d5 ad31dda``). No input of synthesis, layout, the ECO or
 the views changed, so the release run judged exactly what ``make
 signoff`` had built at ff6c7d5. A second ``make signoff`` on a fresh
 clone of ad31dda was not run: it takes three hours, and the session had
@@ -83,6 +85,7 @@ The figures of the release are in the README's table of targets and in
 recorded ones, which the release run compared (record, 19 of 19).
 
 The views of the release are those of ``make views`` on clean-3's final
-database (``build/views``): LEF abstract, GDS, netlist, SPEF at SS and FF,
+database (``build/views``; the later targets rebuilt them from the same
+database with the same script, see the README's known weaknesses): LEF abstract, GDS, netlist, SPEF at SS and FF,
 SDC of both modes, the model SDC, Liberty at SS and FF, each in a session
 of its own, and the scan chain order. They are built, not committed.

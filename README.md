@@ -83,13 +83,13 @@ are estimates.
 | SLVT share of cells | at most 25% | 9.1% | own `vt_share` check |
 | utilization at the floorplan | 54% | 54.06% | own `utilization` check |
 | outline | width 1.5 times height | 234.90 x 156.60 um, 1.500, 36,785 um2 (goal at most 36,786) | own check, sign-off goal |
-| static IR drop | at most 2% a rail | 0.667% VDD, 0.626% VSS at TT (estimate, SRAMs at 4 mW each) | sign-off |
+| static IR drop | at most 2% a rail | 0.667% VDD, 0.626% VSS at TT; 0.823% and 0.773% at SS (estimates, SRAMs at 4 mW each) | sign-off, `make power-ss` |
 | slew | Liberty's and 320 ps | 276.2 ps worst at SS, no pin over | sign-off |
 | cells | about 50,000 planned | 39,190 synthesized, 42,786 after routing (taps and fillers aside) | sign-off, own `vt_share` check |
 | SRAMs | nine 256 x 128 | nine `fakeram_256x128` | |
 | line and branch coverage | at least 90% | 99.13% and 96.97% (RTL unchanged since the freeze) | sign-off |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (RTL unchanged) | sign-off |
-| power at TT on the workload | | 68.55 mW, 60.73 mW of it the SRAMs (estimate) | sign-off |
+| power on the workload | | 68.55 mW at TT, 68.37 mW at SS, 60.73 mW of it the SRAMs (estimate) | sign-off (TT), `make power-ss` (SS) |
 | DRC, LVS, routing | clean | clean (the deck on 77 of 384 windows, as sign-off samples) | sign-off |
 
 ## Status
@@ -106,11 +106,11 @@ What was run for release 1.0: the whole `make signoff` (synthesis,
 floorplan, grid, scan, placement, trees, routing, the ECO stage, the
 views, the sign-off command and the six own checks), then the release
 run of the sign-off command, the views check and its negative run, the
-test top's port timing at SS and FF, the SS power run, and CI on a fresh
-clone. What was not run: the own checks' negative runs on this layout
-(they were last run on the closure layout of the run before, see the
-own checks record), and a second `make signoff` on a fresh clone of the
-commit that emptied the pending list.
+test top's port timing at SS and FF, the SS power run, the own checks'
+negative runs, and CI on a fresh clone. What was not run: a second
+`make signoff` on a fresh clone of the commit that emptied the pending
+list, and the ECO round on the ECO's own extraction that the hold figure
+calls for.
 
 Open:
 - Hold at FF is +1.6 ps, where the closure plan aimed at about +10 ps
