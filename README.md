@@ -138,5 +138,6 @@ Known weaknesses:
 - A detailed route takes about 21 to 23 GB, so two layout runs can't
   route side by side on this 48 GB machine.
 - The views of release 1.0 were rebuilt by every later target that
-  needs them, because copied views kept their source's time; views.tcl
-  now stamps the copies (after the release).
+  needs them, because copied views kept their source's time. views.tcl
+  now stamps the copies (commit c6a70d5, after the release run); on the
+  release build a `make views` after that rebuild ran no tool.
