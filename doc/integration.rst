@@ -281,9 +281,10 @@ insertion delay.
      -
      - sign-off, limit 60 at TT
 
-The chip should balance its tree to the mean arrival of the port
-registers (264.0 ps at SS for ``core_clk``), which is what the budgets
-count from. The flow hangs the SRAM clock pins on tree nets that its
+The chip should balance its tree to the block's mean register arrival
+(264.0 ps at SS for ``core_clk``), which is what the budgets count from:
+sign-off times the ports from a register whose clock arrives at that
+mean, and the 335 port registers lie within 18.4 ps of it. The flow hangs the SRAM clock pins on tree nets that its
 estimates put 48 to 59 ps ahead of the register mean (see the design
 specification, Hold at the SRAM pins); on sign-off's parasitics they land
 from 0.9 ps ahead to 12.0 ps behind the mean (own check, release 1.0), so

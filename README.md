@@ -90,7 +90,7 @@ are estimates.
 | line and branch coverage | at least 90% | 99.13% and 96.97% (RTL unchanged since the freeze) | sign-off |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (RTL unchanged) | sign-off |
 | power on the workload | | 68.55 mW at TT, 68.37 mW at SS, 60.73 mW of it the SRAMs (estimate) | sign-off (TT), `make power-ss` (SS) |
-| DRC, LVS, routing | clean | clean (the deck on 77 of 384 windows, as sign-off samples) | sign-off |
+| DRC, LVS, routing | clean | clean (the deck on 77 of 384 windows, as sign-off samples; 36,205 markers in 16 rules that stock blocks break too are not judged) | sign-off |
 
 ## Status
 
@@ -126,9 +126,13 @@ Open:
   the planned ~50,000, while the sign-off command reads cells as the
   planned size; it is left as it is.
 - The Liberty models carry no OCV derate and give the block's port
-  timing from the clock at its registers: the placed test top reads up to
-  70 ps more setup slack and 15 to 52 ps more hold slack than the block's
+  timing from the clock at its registers: the placed test top reads 34 to
+  70 ps more setup slack and 15 to 53 ps more hold slack than the block's
   own port timing (see the integration notes).
+- The SRAM clock pins were hung on tree nets estimated 48 to 59 ps ahead
+  of the register mean, to save hold buffers at their inputs; on
+  sign-off's parasitics they land from 0.9 ps ahead to 12.0 ps behind it.
+  Hold there is met by buffers all the same.
 
 Known weaknesses:
 - The plan's double-width clock trunk breaks the deck's rule against even
