@@ -20,9 +20,9 @@ Wire estimates
 
 The worst setup path of the extracted clean-2 layout runs from
 ``u_history.redirect_select[11]`` through a chain of four placement
-buffers and two slew buffers (fanouts 19 to 32) into
+buffers and two slew buffers (fanouts 10 to 32) into
 ``u_history.global_history[206]``. The same path on clean-2's global-route
-database, with the flow's estimates, read +42.6 ps, and extracted
+database, with the kit's wire values, read +42.6 ps, and extracted
 -74.8 ps. Stage by stage, the extraction made the buffered select nets 16
 to 18% more capacitive and their stages 12 to 27% slower::
 
@@ -325,7 +325,7 @@ check read 332 and 74 ps.
 The SRAM clock pins were hung on tree nets that the tree stage's
 estimates put 48 to 59 ps ahead of the register mean. On sign-off's SPEF
 the own check reads them from 0.9 ps ahead to 12.0 ps behind the mean
-(283.6 ps by its late arrivals), so the intended lead did not survive
+(283.6 ps by its late arrivals), so the intended early clock did not survive
 routing. Hold at the SRAM inputs is met all the same (their hold buffers
 were placed for it), but the plan's saving of hold buffers there is not
 shown by this layout.
@@ -339,3 +339,12 @@ and the wire scaling on clean-2's global-route database, each as a
 scratch run, and clean-3 is the only build of the flow as committed. So
 there is no difference to explain. Clean-2's placement was identical bit
 for bit to the working build's (see the closure record).
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 8816c47 (the release plus records) with
+an empty HOME passed in 902 s, within the 20-minute aim. On a fresh clone
+of 9d614eb, run at low priority while clean-3's detailed route held eight
+cores, it passed in 925 s.
+

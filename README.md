@@ -107,7 +107,8 @@ floorplan, grid, scan, placement, trees, routing, the ECO stage, the
 views, the sign-off command and the six own checks), then the release
 run of the sign-off command, the views check and its negative run, the
 test top's port timing at SS and FF, the SS power run, the own checks'
-negative runs, and CI on a fresh clone. What was not run: a second
+negative runs, and CI (`.ci/run` on a fresh clone of 8816c47 with an
+empty HOME: passed in 902 s, against the 20-minute aim). What was not run: a second
 `make signoff` on a fresh clone of the commit that emptied the pending
 list, and the ECO round on the ECO's own extraction that the hold figure
 calls for.
