@@ -207,17 +207,23 @@ test top's come from ``make top-timing`` on the release views, with a flop
 of the kit at each port, the budgets as its clock-to-output or setup
 time, ideal clocks, and the block's Liberty at SS and at FF, each read in
 a session of its own. The top reads 34 to 70 ps more setup slack and 15
-to 53 ps more hold slack. For hold, the block's constraints take the
-minimum external delay as 0 at the clock of its port registers, while
-the top's flop adds its own clock-to-output and wire before the pin (the
-40 to 50 ps at FF of a flop's clock-to-output make up most of the input
-groups' 51 to 53 ps). For setup, the model gives the clock tree as a
-minimum and maximum path without the 5% OCV derate that sign-off applies
-to the block's paths, and the top's ideal clock meets the model's
-registers at the favourable end of that range. So the chip should keep
-the block's budgets as they stand rather than take this slack, apply its
-own derate to the models, and clock the block at its mean register
-arrival. The worst hold path of the block, ``redir_tag[1]`` at +1.6 ps at
+to 53 ps more hold slack. The cause is how each side places the block's
+clock. The block's own constraints count a port from the clock at a
+reference register at the mean arrival, take that clock early and the
+capturing register's clock late, each with the 5% derate, so the spread
+of the tree between the two is charged to the port. The Liberty model
+folds the whole tree into one delay, and with the top's ideal clock every
+block register then sees the edge at once, without derate. The worst
+hold port shows it. In sign-off at FF, ``redir_tag[1]`` is launched from
+the reference register's early arrival (163.1 ps), reaches
+``u_history.redirect_tag[1]`` 34.0 ps later, and is captured on that
+register's late arrival (187.1 ps) plus 8 ps of uncertainty and a 0.4 ps
+hold time, which leaves +1.6 ps. In the model the required time is 8 ps
+of uncertainty minus a 204.8 ps clock tree delay plus a 144.0 ps hold
+arc, -52.9 ps, which leaves +53.0 ps for a top flop launching at the
+edge. So the chip should keep the block's budgets as they stand rather
+than take this slack, apply its own derate to the models, and clock the
+block at its mean register arrival. The worst hold path of the block, ``redir_tag[1]`` at +1.6 ps at
 FF, has the least room: the chip must not let an input change before
 the clock reaches the block's port registers (the minimum delay of 0).
 
