@@ -26,6 +26,7 @@ DROUTE_END_ITER    := 30
 ECO_SETUP_MARGIN := 20
 ECO_HOLD_MARGIN  := 12
 ECO_MAX_SLEW     := 300
+ECO_HOLD_CELL    := HB4xp67_ASAP7_75t_R
 
 # Finish and stream
 FILL_CELLS    := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
@@ -41,7 +42,7 @@ SIGNOFF_DIR   := build/signoff/bpu
 CHECK_DIR     := $(FLOW_DIR)/checks
 FINAL         := 7_eco
 
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MAX_SLEW ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN DROUTE_END_ITER
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MAX_SLEW ECO_HOLD_CELL ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN DROUTE_END_ITER
 export CLOCK_VT CLOCK_GATE_CELL CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER FILL_CELLS RCX_RULES KLAYOUT_TECH STREAM_SCRIPT GDS_FILES KLAYOUT VIEWS_DIR CHECK_DIR PLATFORM_DIR
 
 .PHONY: picture tree cts grt route final gds eco views checks signoff
@@ -95,7 +96,7 @@ $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v $(FLOW_DIR
 
 # Timing ECO on the routed design, then filler and GDS again
 $(FLOW_DIR)/$(FINAL).md5: $(FLOW_DIR)/6_final.odb FORCE
-	$(call stamp,$< flow/eco.tcl flow/eco_route.sh flow/finish.tcl $(SDC_FILES) $(SETRC_TCL) $(KIT_SETRC_TCL),$(WIRE_R_SCALE) $(WIRE_C_SCALE) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_SLEW) $(FILL_CELLS) $(SIGNAL_LAYERS) $(DROUTE_END_ITER) $(DONT_USE))
+	$(call stamp,$< flow/eco.tcl flow/eco_route.sh flow/finish.tcl $(SDC_FILES) $(SETRC_TCL) $(KIT_SETRC_TCL),$(WIRE_R_SCALE) $(WIRE_C_SCALE) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_SLEW) $(ECO_HOLD_CELL) $(FILL_CELLS) $(SIGNAL_LAYERS) $(DROUTE_END_ITER) $(DONT_USE))
 
 $(addprefix $(FLOW_DIR)/$(FINAL),.odb .def .v .gds) &: $(FLOW_DIR)/$(FINAL).md5 | $(KIT_LIBS)
 	$(call run_tool,7_0_eco_extract,env ECO_STEP=extract $(OPENROAD) flow/eco.tcl)

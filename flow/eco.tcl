@@ -123,6 +123,19 @@ proc report_slack_summary {title} {
 }
 set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 report_slack_summary "before the ECO (extracted)"
+
+# Hold endpoints under the margin at FF, on the extraction, before any edit
+set hold_endpoints {}
+foreach path [find_timing_paths -path_delay min -corner ff -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_HOLD_MARGIN)] {
+  set pin [get_property $path endpoint]
+  if {[string first / [get_full_name $pin]] < 0} {
+    # an output port
+    continue
+  }
+  lappend hold_endpoints $pin [get_property $path slack]
+}
+puts $report "[expr {[llength $hold_endpoints] / 2}] hold endpoints under $::env(ECO_HOLD_MARGIN) ps at FF on the extraction"
 set start [clock seconds]
 
 # State before the edits: each instance's master and each net's pins
@@ -152,6 +165,30 @@ global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 unset_dont_use [get_lib_cells HB*]
+# Hold endpoints under the margin on the extraction get a delay cell at
+# their pin first. repair_timing judges a net that it inspects on a
+# placement estimate in place of its extracted parasitics, and with the
+# scaled wire values that estimate is slow: on clean-3 it saw
+# u_history.redirect_tag[1] at +23.5 ps where the extraction reads -1.0,
+# and a second round with the same repair made no edit at all. Only
+# endpoints with 100 ps of setup slack at SS to spare get one.
+set hold_inserted 0
+foreach {pin hold_slack} $hold_endpoints {
+  set setup_paths [find_timing_paths -to $pin -path_delay max -corner ss]
+  if {![llength $setup_paths] || [get_property [lindex $setup_paths 0] slack] < 100} {
+    puts $report [format "hold endpoint %s at %.1f ps on the extraction: too little setup slack for a delay cell" \
+      [get_full_name $pin] $hold_slack]
+    continue
+  }
+  set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+  insert_buffer -load_pins $pin -buffer_cell $::env(ECO_HOLD_CELL) \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
+    -buffer_name ecohold_$hold_inserted
+  puts $report [format "hold endpoint %s at %.1f ps on the extraction: %s ecohold_%d added" \
+    [get_full_name $pin] $hold_slack $::env(ECO_HOLD_CELL) $hold_inserted]
+  incr hold_inserted
+}
+flush $report
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent 5 -verbose
 set_dont_use [get_lib_cells HB*]
 

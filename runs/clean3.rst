@@ -340,6 +340,38 @@ scratch run, and clean-3 is the only build of the flow as committed. So
 there is no difference to explain. Clean-2's placement was identical bit
 for bit to the working build's (see the closure record).
 
+A hold fix tried after the release
+----------------------------------
+
+Fed with the ECO's own output (``7_2_eco_route.odb`` and its extraction),
+the same repair found the -1.0 ps endpoint and reported it mended at
++12.0 ps with no edit at all: judging the net, it had replaced the net's
+extracted parasitics with an estimate. So a second round of the same
+repair cannot help. The ECO stage now first puts a delay cell
+(``ECO_HOLD_CELL``, ``HB4xp67_ASAP7_75t_R``) at the pin of every hold
+endpoint that reads under the margin on the extraction before any edit,
+where the endpoint has 100 ps of setup slack at SS to spare, and only then
+runs ``repair_timing -hold`` for the rest (``flow/eco.tcl``, committed
+after the release). A scratch run of that stage on clean-3's routed
+database (the committed scripts with the settings that ``make`` passes,
+run by hand on copies of clean-3's ``6_final.odb`` and
+``7_eco_before.spef``; not signed off) read::
+
+   38 hold endpoints under 12 ps at FF on the extraction
+   edits: 38 cells added, 0 resized, 0 swapped for a Vt twin, 0 removed; 76 nets to reroute (0 had wires)
+   router violations after the ECO route: 0
+   detailed route time: 2243 s
+   after the ECO (extracted)
+   ss setup wns 72.9, hold wns 29.0
+   ff setup wns 261.8, hold wns 10.5 tns 0.0
+
+against -1.0 ps of hold at FF after clean-3's own ECO, both on the
+flow's extraction (sign-off read +1.6 ps there). The delay cells took
+22 ps of the setup slack at SS (+95.1 to +72.9 ps), and two pins read
+over the stage's own 300 ps slew target (sign-off's limit is 320 ps),
+which sign-off would judge. Release 1.0 does not carry this change; the next
+clean run will, and sign-off has not run on it.
+
 CI
 --
 

@@ -110,16 +110,19 @@ test top's port timing at SS and FF, the SS power run, the own checks'
 negative runs, and CI (`.ci/run` on a fresh clone of 8816c47 with an
 empty HOME: passed in 902 s, against the 20-minute aim). What was not run: a second
 `make signoff` on a fresh clone of the commit that emptied the pending
-list, and the ECO round on the ECO's own extraction that the hold figure
-calls for.
+list, and a layout run with the changed ECO stage.
 
 Open:
 - Hold at FF is +1.6 ps, where the closure plan aimed at about +10 ps
   for the 4 to 6 ps that a chip's flat timing reads worse than the block
   alone. The ECO's hold repair judged one net on an estimate that the
-  scaled wire values make slow (see the clean-3 record); a second ECO
-  round on its own extraction is the planned fix and has not been run.
-  The chip should time the block's inputs with that in mind.
+  scaled wire values make slow, and a second round of the same repair
+  made no edit (see the clean-3 record). The ECO stage now puts a delay
+  cell at each hold endpoint under the margin on the extraction first; a
+  scratch run of it on clean-3's routed database read +10.5 ps at FF and
+  +72.9 ps at SS on the flow's extraction, but release 1.0 does not carry
+  it and sign-off has not judged it. The chip should time the block's
+  inputs with that in mind.
 - The scaled wire values make the estimates before routing pessimistic
   for setup (global route +54.9 ps, extracted +95.2 ps on clean-3) and
   optimistic for hold (+15.0 against -0.0 ps at FF).
