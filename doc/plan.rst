@@ -762,7 +762,11 @@ it, and the router then stops on that pin (DRT-1231); the stage destroys
 that pin's net's wires as well and routes again from the same global route,
 up to four times. Taking in every net of the cells within 1 um of an edit
 instead made 4,059 of 4,280 nets new for the router on the first closure
-run. A Vt twin keeps every pin where it was, so a swap needs no new wire. The same stage serves a
+run. Hold endpoints that read under the margin on the extraction get a
+delay cell at their pin before the resizer's hold repair, because that
+repair judges a net that it inspects on a placement estimate and can
+report an endpoint mended without an edit (clean-3). A Vt twin keeps
+every pin where it was, so a swap needs no new wire. The same stage serves a
 metal-only ECO after release, with the spare gates in place of new cells.
 
 
