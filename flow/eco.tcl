@@ -180,9 +180,16 @@ foreach {pin hold_slack} $hold_endpoints {
       [get_full_name $pin] $hold_slack]
     continue
   }
-  set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
+  # At the pin, not at the instance's centre: for an SRAM the centre is
+  # 8 um inside the macro, and the legalizer put the cell in the channel on
+  # the far side from the pins (clean-4: ecohold_23 40 um from
+  # g_bank[3] addr_in[0], 326.8 ps of slew at SS in sign-off).
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+  if {!$found} {
+    error "hold endpoint [get_full_name $pin]: no pin shape to place a delay cell at"
+  }
   insert_buffer -load_pins $pin -buffer_cell $::env(ECO_HOLD_CELL) \
-    -location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]] \
+    -location [list [expr {$pin_x / 1000.0}] [expr {$pin_y / 1000.0}]] \
     -buffer_name ecohold_$hold_inserted
   puts $report [format "hold endpoint %s at %.1f ps on the extraction: %s ecohold_%d added" \
     [get_full_name $pin] $hold_slack $::env(ECO_HOLD_CELL) $hold_inserted]
