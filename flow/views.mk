@@ -57,6 +57,13 @@ top-timing: $(TOP_DIR)/bpu_top.odb $(VIEWS_DIR)/bpu_ss.lib $(VIEWS_DIR)/bpu_ff.l
 	  || { tail -n 20 $(TOP_DIR)/top_timing_ff.log; exit 1; }
 	env TOP_STEP=table TOP_DIR=$(TOP_DIR) $(VIEWS_OPENROAD) flow/top/top_timing.tcl
 
+# The block's own port slack in sign-off's timing, for the comparison with
+# the test top in the integration notes (flow/port_slack.py)
+.PHONY: port-slack
+port-slack:
+	@mkdir -p $(TOP_DIR)
+	$(PYTHON) flow/port_slack.py $(SIGNOFF_DIR)/timing/func $(TOP_DIR)/port_slack.txt
+
 # Power and static drop at SS, for the integration notes
 # Sign-off's power check runs at TT; this runs its power and ir groups on the
 # final layout with the SS corner (signoff/bpu_power_ss.toml).
