@@ -3,16 +3,16 @@ bpu,bench_blocks_per_kcycle,1000
 bpu,bench_blocks_per_kcycle_training,800
 bpu,bench_cycles,3254
 bpu,bench_latency_cycles,7
-bpu,cell_area_um2,7665.96
+bpu,cell_area_um2,7666.35
 bpu,core_area_um2,34783.8
 bpu,die_area_um2,36785.3
 bpu,excepted_endpoints,392
 bpu,exceptions,11
-bpu,hold_slack_ns,0.001624
+bpu,hold_slack_ns,0.009922
 bpu,max_delays_ns,1
 bpu,period_ns,1.0666
-bpu,power_mw,68.5549
-bpu,setup_slack_ns,0.092556
+bpu,power_mw,68.5572
+bpu,setup_slack_ns,0.07115
 bpu,synth_cells,39190
 bpu,timed_endpoints,47370
-bpu,wire_length_um,494434
+bpu,wire_length_um,494413
