@@ -226,3 +226,17 @@ yet, and the clock check of C2 waits for that sign-off run's parasitics.
        global route.
      - ECO report of clean-3: 70 nets routed in one try, 2,468 s, clean
        after four rounds
+   * - C8
+     - Release 1.0 held +1.6 ps of hold at FF in sign-off where the closure
+       plan asked for about +10 ps. The ECO's ``repair_timing -hold``
+       judged a net that it inspected on a placement estimate, which the
+       scaled wire values make slow, and saw the worst endpoint at +23.5
+       ps where the extraction read -1.0 ps; a second round made no edit.
+     - moderate
+     - The ECO first puts a delay cell at the pin of each hold endpoint
+       under the margin on its extraction, where 100 ps of setup slack at
+       SS are to spare. Placed at its instance's centre, the cell for an
+       SRAM pin landed on the macro's far side and broke the slew limit
+       (clean-4, 326.8 ps); it is placed at the pin.
+     - clean-4 (+10.2 ps at FF, one slew failure) and release 1.1 (38
+       cells, +9.9 ps at FF, +71.2 ps setup at SS, SIGNOFF PASS)

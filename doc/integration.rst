@@ -161,7 +161,7 @@ What each budget leaves the chip is the budget itself: the block meets
 its share of the cycle with the slack below to spare, which the chip may
 not use unless the budgets are renegotiated.
 
-.. list-table:: Worst port slack of release 1.0 (clean-3), functional mode,
+.. list-table:: Worst port slack of release 1.1 (rel-11), functional mode,
    the block's own timing in sign-off and the placed test top (ps)
    :header-rows: 1
 
@@ -171,38 +171,39 @@ not use unless the budgets are renegotiated.
      - block, hold at FF
      - test top, hold at FF
    * - ``req_*`` (in and ``req_ready``)
-     - +155.1
-     - +201.8
-     - +17.0
-     - +69.9
+     - +155.3
+     - +202.3
+     - +16.6
+     - +69.8
    * - ``pred_*`` (out)
-     - +208.8
-     - +254.1
+     - +209.0
+     - +254.6
      - +85.1
-     - +108.6
+     - +107.1
    * - ``redir_*`` (in)
-     - +92.6
-     - +162.1
-     - +1.6
-     - +53.0
+     - +71.2
+     - +141.0
+     - +22.5
+     - +75.1
    * - ``ret_*`` (in and ``ret_ready``)
-     - +292.4
-     - +361.2
-     - +15.2
-     - +65.9
+     - +290.3
+     - +359.0
+     - +17.1
+     - +68.4
    * - ``csr_*`` (data, without the reset)
      - +1,986.4
      - +2,020.1
      - +18.1
      - +33.3
    * - ``scan_*``
-     - +191.5
-     - +261.2
-     - +21.9
+     - +191.7
+     - +260.4
+     - +21.7
      - +53.1
 
 The block's figures are the worst sign-off slack of a path that starts or
-ends at a port of the group (``build/signoff/bpu/timing/func``); the
+ends at a port of the group, as ``make port-slack`` reads them from the
+sign-off run's timing (``build/signoff/bpu/timing/func``); the
 test top's come from ``make top-timing`` on the release views, with a flop
 of the kit at each port, the budgets as its clock-to-output or setup
 time, ideal clocks, and the block's Liberty at SS and at FF, each read in
@@ -214,7 +215,8 @@ capturing register's clock late, each with the 5% derate, so the spread
 of the tree between the two is charged to the port. The Liberty model
 folds the whole tree into one delay, and with the top's ideal clock every
 block register then sees the edge at once, without derate. The worst
-hold port shows it. In sign-off at FF, ``redir_tag[1]`` is launched from
+hold port of release 1.0 (clean-3, before its path got a delay cell in
+release 1.1) shows it. In sign-off at FF, ``redir_tag[1]`` is launched from
 the reference register's early arrival (163.1 ps), reaches
 ``u_history.redirect_tag[1]`` 34.0 ps later, and is captured on that
 register's late arrival (187.1 ps) plus 8 ps of uncertainty and a 0.4 ps
@@ -223,9 +225,10 @@ of uncertainty minus a 204.8 ps clock tree delay plus a 144.0 ps hold
 arc, -52.9 ps, which leaves +53.0 ps for a top flop launching at the
 edge. So the chip should keep the block's budgets as they stand rather
 than take this slack, apply its own derate to the models, and clock the
-block at its mean register arrival. The worst hold path of the block, ``redir_tag[1]`` at +1.6 ps at
-FF, has the least room: the chip must not let an input change before
-the clock reaches the block's port registers (the minimum delay of 0).
+block at its mean register arrival. The worst hold port group of release
+1.1, ``req_*`` at +16.6 ps at FF, has the least room: the chip must not
+let an input change before the clock reaches the block's port registers
+(the minimum delay of 0).
 
 The scan flops check ``scan_in`` whatever ``scan_en`` is, so the
 functional mode times the scan ports too, at half of their chain's clock
@@ -242,8 +245,8 @@ Because the port budgets count from the clock at the block's registers,
 the chip times its side of every port with the spine tap plus that
 insertion delay.
 
-.. list-table:: Clock arrival at the block's registers, release 1.0
-   (clean-3)
+.. list-table:: Clock arrival at the block's registers, release 1.1
+   (rel-11)
    :header-rows: 1
 
    * - figure
@@ -252,9 +255,9 @@ insertion delay.
      - FF
      - source
    * - ``core_clk`` mean arrival at the registers (ps)
-     - 264.0
-     - 205.9
-     - 175.3
+     - 264.2
+     - 206.1
+     - 175.5
      - sign-off, ``clocks``
    * - ``core_clk`` latest arrival, insertion by the plan's measure (ps)
      - 307
@@ -262,14 +265,14 @@ insertion delay.
      -
      - own ``clock_tree`` check, late arrivals with the 5% derate
    * - ``core_clk`` skew (ps)
-     - 44 (own), 40.0 (sign-off)
+     - 44 (own), 39.9 (sign-off)
      -
      -
      - own check, sign-off
    * - ``core_clk`` port register skew from the mean (ps)
-     - 18.4
-     - 13.8
-     - 12.0
+     - 19.0
+     - 14.3
+     - 12.4
      - sign-off, 335 port registers
    * - ``csr_clk`` mean arrival (ps)
      - 98.2
@@ -283,17 +286,17 @@ insertion delay.
      - own check
    * - worst register clock slew (ps)
      -
-     - 40.7
+     - 40.8
      -
      - sign-off, limit 60 at TT
 
 The chip should balance its tree to the block's mean register arrival
-(264.0 ps at SS for ``core_clk``), which is what the budgets count from:
+(264.2 ps at SS for ``core_clk``), which is what the budgets count from:
 sign-off times the ports from a register whose clock arrives at that
-mean, and the 335 port registers lie within 18.4 ps of it. The flow hangs the SRAM clock pins on tree nets that its
+mean, and the 335 port registers lie within 19.0 ps of it. The flow hangs the SRAM clock pins on tree nets that its
 estimates put 48 to 59 ps ahead of the register mean (see the design
 specification, Hold at the SRAM pins); on sign-off's parasitics they land
-from 0.9 ps ahead to 12.0 ps behind the mean (own check, release 1.0), so
+from 1.1 ps ahead to 12.8 ps behind the mean (own check, release 1.1), so
 the hold buffers at the SRAM inputs carry that margin. No port path
 passes through an SRAM.
 
@@ -367,8 +370,8 @@ The block has 16 scan chains. Chains 0 to 14 hold the ``core_clk`` flops
 and chain 15 holds the ``csr_clk`` flops, on ``scan_in[15:0]`` and
 ``scan_out[15:0]``, with ``scan_en`` high for shift. Shift runs at 100 MHz
 on both clocks. Every clock gate takes ``scan_en`` as its test enable, so
-every flop shifts. ``scan_en`` must be low in functional mode. In release
-1.0 chains 0 to 14 hold 735 or 736 flops each (eight of 736, seven of
+every flop shifts. ``scan_en`` must be low in functional mode. In releases
+1.0 and 1.1 chains 0 to 14 hold 735 or 736 flops each (eight of 736, seven of
 735) and chain 15 holds 65, 11,098 flops in all
 (``build/views/bpu_scan_chains.txt``). Every stage inverts, so the
 parity at each flop is in the chain file; the own ``scan_shift`` check
@@ -381,7 +384,7 @@ Power
 ``VDD`` and ``VSS`` are the M9 straps of the block's M8 and M9 mesh, and
 the chip's grid connects to them. Signals inside the block stop at M7.
 
-.. list-table:: Power and static drop of release 1.0 (clean-3) on the
+.. list-table:: Power and static drop of release 1.1 (rel-11) on the
    workload
    :header-rows: 1
 
@@ -389,10 +392,10 @@ the chip's grid connects to them. Signals inside the block stop at M7.
      - TT (0.7 V)
      - SS (0.63 V)
    * - total power (mW)
-     - 68.55
+     - 68.56
      - 68.37
    * - of it the nine SRAMs (mW, estimate)
-     - 60.73
+     - 60.74
      - 60.73
    * - internal, switching, leakage (mW)
      - 27.66, 3.58, 1.31
@@ -412,7 +415,8 @@ command's power and drop on the same database with ``[power] corner =
 "SS"``. The SRAMs' power is the specification's 4 mW for each plus what
 their typical-only Liberty states, so it does not change with the corner and every figure above that
 includes it is an estimate. The drop is static, from the M9 pins with
-ideal supplies; the map is ``runs/ir_drop_clean3.png``.
+ideal supplies; the map is ``runs/ir_drop_rel11.png`` (``make drop-map``
+on the release 1.1 build's sign-off run).
 
 The static drop inside the block is at most 2% on each rail, measured from
 the M9 pins at the workload's power plus 4 mW for each SRAM (the

@@ -765,7 +765,10 @@ instead made 4,059 of 4,280 nets new for the router on the first closure
 run. Hold endpoints that read under the margin on the extraction get a
 delay cell at their pin before the resizer's hold repair, because that
 repair judges a net that it inspects on a placement estimate and can
-report an endpoint mended without an edit (clean-3). A Vt twin keeps
+report an endpoint mended without an edit (clean-3). The cell is placed at
+the pin itself: placed at its instance's centre, a cell for an SRAM pin
+was legalised into the channel on the far side of the macro and broke the
+slew limit (clean-4). A Vt twin keeps
 every pin where it was, so a swap needs no new wire. The same stage serves a
 metal-only ECO after release, with the spare gates in place of new cells.
 

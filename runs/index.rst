@@ -172,6 +172,23 @@ Runs before detailed routing use estimated wire parasitics.
      - 0
      - 0
      - 7,666.0
+   * - clean-4
+     - ``make signoff`` at 0c805d3, the ECO's hold step; through routing
+       the same as clean-3; SIGNOFF FAIL on one delay cell's slew
+     - +70.1
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 7,666.4
+   * - rel-11
+     - clean-3's routed database, ECO and views of a1c3c3d; release 1.1
+     - +71.2
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 7,666.4
 
 Cell areas leave out taps and the SRAMs (12,640.3 um2). The TNS column is
 in ps. From route-0355 on, timing is sign-off's, on its own extraction, and
@@ -189,7 +206,8 @@ Records
 - `Own checks on spoiled inputs <own_checks.rst>`__
 - `Closure runs clean-1 and clean-2 <closure.rst>`__
 - `Closure run clean-3 <clean3.rst>`__
-- `Release 1.0 <release.rst>`__
+- `Closure run clean-4 and the release 1.1 build <clean4.rst>`__
+- `Releases 1.0 and 1.1 <release.rst>`__
 
 RTL freeze
 ----------

@@ -222,3 +222,35 @@ The views check failed its spoiled abstract on the release views::
 and passed the real one::
 
    views_check: PASS bpu.lef is 234.900 x 156.600 um, the die of 7_eco.odb, 427 signal pins on their planned edges and layers, VDD 12 and VSS 12 M9 straps from y 2.151 to 154.560 um
+
+Release 1.1
+-----------
+
+On the rel-11 build (release 1.1), after its release run, both negative
+targets failed every spoiled copy for its planted fault, the routed ones
+on the release run's parasitics, with the same lines as on release 1.0::
+
+   clock arrival at clear_stage1$_SDFF_PP0_/CLK: 219.8 ps before, 380.3 ps after
+   clock_tree: FAIL core_clk insertion 431 ps, skew 167 ps; csr_clk insertion 111 ps, skew 11 ps (limits 350.0 and 80.0 ps, late arrivals at SS on sign-off's parasitics)
+   negative-clock_tree: PASS
+   worst loop slack at u_history.global_index[4]$_DFF_P_/D: 487.3 ps before, -349.9 ps after
+   history_loop: FAIL worst setup slack -349.9 ps over 344 endpoints at SS (limit 53 ps), 184 sources, 512 sinks
+   negative-history_loop: PASS
+   vt_share: FAIL SLVT 37.2% of 38329 cells (limit 25%), LVT 24.0%, RVT 38.9%
+   negative-vt_share: PASS
+   utilization: FAIL 60.06% of the core at the floorplan (target 54% within 0.5), outline 234.90 x 156.60 um, width 1.500 times height (target 1.5 to the database unit)
+   negative-utilization: PASS
+   scan_shift: FAIL chain 5 38 of 66 bits wrong
+   negative-scan_shift: PASS
+   reset_x: FAIL req_ready unknown at 731 edges
+   negative-reset_x: PASS
+
+The views check passed the release 1.1 abstract and failed its spoiled
+copy::
+
+   views_check: PASS bpu.lef is 234.900 x 156.600 um, the die of 7_eco.odb, 427 signal pins on their planned edges and layers, VDD 12 and VSS 12 M9 straps from y 2.151 to 154.560 um
+   views_check: FAIL 5 failures
+   views-check-negative: PASS views_check.py failed the spoiled abstract and named all 3 faults
+
+The own checks themselves pass on the release 1.1 database (see the
+record of clean-4 and the release 1.1 build).

@@ -1,5 +1,105 @@
+Releases 1.0 and 1.1
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 of ``bpu`` is the database of build rel-11, judged by the
+sign-off command with its release bars. It differs from release 1.0 in
+the ECO stage only: 38 delay cells at the hold endpoints that read under
+12 ps at FF on the ECO's extraction, each at its endpoint's pin, in place
+of release 1.0's 35 cells of ``repair_timing -hold``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - commit
+     - run time
+     - verdict
+   * - ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone with an
+       empty build folder, eight threads (run clean-4)
+     - 0c805d3
+     - 9,804 s
+     - SIGNOFF FAIL, 27 passed; electrical failed on one pin (the delay
+       cell ``ecohold_23``, 326.8 ps of slew at SS); the six own checks
+       passed
+   * - ``make views`` on a copy of clean-3's ``build/flow`` (stamps
+       matched through the filler and GDS, so only the ECO stage and the
+       views ran), then ``signoff run signoff/bpu.toml --record`` and
+       ``make checks`` (build rel-11)
+     - a1c3c3d
+     - 2,650 s to the views, about 1,180 s sign-off, about 240 s checks
+     - SIGNOFF PASS, 28 passed; the six own checks passed
+   * - ``signoff run signoff/bpu.toml --release`` on the rel-11 build
+     - 3eac9b3
+     - about 1,100 s
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
+
+Between a1c3c3d and 3eac9b3 only ``flow/port_slack.py`` with its make
+target (a report that no stage of ``make signoff`` uses) and
+``runs/signoff.csv`` (the figures that the ``--record`` run wrote)
+changed, so the release run judged exactly what the rel-11 build holds.
+The rel-11 build is not a ``make signoff`` from an empty folder: its
+stages through the filler and GDS are clean-3's, which clean-4 had just
+repeated from nothing with the same reports and the same router rounds
+(`Closure run clean-4 and the release 1.1 build <clean4.rst>`__). A
+``make signoff`` from an empty folder on a commit that carries a1c3c3d
+takes about 2 h 45 min and has not been run.
+
+The release run's summary::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  size         2 of 2 items passed, 51 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  structure    7 of 7 items passed, 66 s
+   PASS  design       14 of 14 items passed, 72 s
+   PASS  bench        16 of 16 items passed, 83 s
+   PASS  coverage     3 of 3 items passed, 94 s
+   PASS  equiv        6 of 6 items passed, 171 s
+   PASS  mutants      2 of 2 items passed, 234 s
+   PASS  parasitics   3 of 3 items passed, 284 s
+   PASS  electrical   13 of 13 items passed, 284 s
+   PASS  placement    4 of 4 items passed, 287 s
+   PASS  slack        36 of 36 items passed, 289 s
+   PASS  corners      11 of 11 items passed, 289 s
+   PASS  grid         7 of 7 items passed, 329 s
+   PASS  gatesim      24 of 24 items passed, 342 s
+   PASS  macros       7 of 7 items passed, 347 s
+   PASS  crossings    6 of 6 items passed, 353 s
+   PASS  lvs          7 of 7 items passed, 486 s
+   PASS  power        4 of 4 items passed, 544 s
+   PASS  exceptions   3 of 3 items passed, 677 s
+   PASS  constrained  19 of 19 items passed, 677 s
+   PASS  clocks       16 of 16 items passed, 677 s
+   PASS  sdc          21 of 21 items passed, 678 s
+   PASS  ir           2 of 2 items passed, 857 s
+   PASS  routing      6 of 6 items passed, 903 s
+   PASS  drc          3 of 3 items passed, 1022 s
+   PASS  rtl          6 of 6 items passed, 1083 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   figures: bench_latency_cycles=7 bench_blocks_per_kcycle=1000 bench_blocks_per_kcycle_training=800 bench_cycles=3254 synth_cells=39190 die_area_um2=36785 core_area_um2=34784 cell_area_um2=7666.4 wire_length_um=4.9441e+05 power_mw=68.557 period_ns=1.0666 setup_slack_ns=0.07115 hold_slack_ns=0.009922 timed_endpoints=47370 exceptions=11 excepted_endpoints=392 max_delays_ns=1
+   SIGNOFF PASS bpu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The notes that the run printed are those of release 1.0 below, with
+36,240 stock markers in place of 36,205.
+
+The views of release 1.1 are those of ``make views`` on the rel-11 build:
+LEF abstract, GDS, netlist, SPEF at SS and FF, SDC of both modes, the
+model SDC, Liberty at SS and FF, each in a session of its own, and the
+scan chain order. They are built, not committed. On them ``make
+views-check`` passed, ``make views-check-negative`` failed the spoiled
+abstract on its three faults as it must, and ``make top-timing`` met every
+port group (see the integration notes).
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``bpu`` is the database of run clean-3, judged by the
 sign-off command with its release bars.

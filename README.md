@@ -10,9 +10,9 @@ table sit in nine 256 x 128 SRAMs (`fakeram_256x128`). The block runs at
 937.5 MHz (1066.6 ps) on `core_clk`, with a register port on its own
 250 MHz `csr_clk`, and is built flat in ASAP7 on a die of 234.90 x 156.60 um.
 
-![routed layout of release 1.0](runs/final_clean3.png)
+![routed layout of release 1.1](runs/final_rel11.png)
 
-The picture is the routed block of release 1.0 (run clean-3): the nine
+The picture is the routed block of release 1.1 (build rel-11): the nine
 SRAMs in a row along the north edge, the logic band below them, and the
 M5 to M7 signal wiring (supplies hidden).
 
@@ -47,6 +47,7 @@ result below. Nothing is fetched from a registry.
 | `make top-timing` | a small top that places the block from its LEF and times its ports from its Liberty, at SS for setup and FF for hold |
 | `make signoff` | a clean rebuild to the views, `signoff run signoff/bpu.toml`, then the own checks (`SIGNOFF_ARGS=--record` after a change that moves the recorded figures) |
 | `make power-ss`, `make drop-map` | sign-off's power and drop at SS (`signoff/bpu_power_ss.toml`), and a picture of the static drop of the last sign-off run |
+| `make port-slack` | the block's worst port slack per port group in the last sign-off run's timing (`flow/port_slack.py`), for the integration notes |
 
 `build/` is where every output goes. A stage reruns when the content of
 its inputs or its settings changes.
@@ -54,89 +55,102 @@ its inputs or its settings changes.
 
 ## Results
 
-Release 1.0 is the database of run clean-3: `make signoff
-SIGNOFF_ARGS=--record` on a fresh clone of commit ff6c7d5 with an empty
-build folder, at the pinned eight threads, 3 h 1 min end to end. Its
-sign-off run passed every check of the design and failed only on three
-pending rows left from the run before, under which nothing failed any
-more. With the rows removed (commit ad31dda, which changes no input of the
-layout), `signoff run signoff/bpu.toml --release` judged the same database:
-SIGNOFF PASS (29 passed; frozen, antenna, rebuilt, levels and faults not applicable). The record is [release 1.0](runs/release.rst), the run
-[closure run clean-3](runs/clean3.rst), and all runs are listed in
+Release 1.1 is the routed database of run clean-3 with the ECO stage and
+the views of commit a1c3c3d (build rel-11). Run clean-4, `make signoff
+SIGNOFF_ARGS=--record` on a fresh clone of 0c805d3 with an empty build
+folder at the pinned eight threads (2 h 43 min), repeated clean-3 through
+routing (the same reports but for a date line, the same router rounds)
+and showed that the ECO's new hold step brings hold at FF to +10.2 ps;
+its sign-off failed on one pin, a delay cell that the step had placed on
+the far side of an SRAM (326.8 ps of slew against 320). Commit a1c3c3d
+places the cell at its pin. The rel-11 build ran that ECO stage and the
+views on clean-3's routed database (make's content stamps matched every
+earlier stage), then `signoff run signoff/bpu.toml --record` (SIGNOFF
+PASS, 28 passed) and the own checks. `signoff run signoff/bpu.toml
+--release` at 3eac9b3, whose changes since a1c3c3d touch no input of the
+layout (the port-slack report and the recorded figures), judged the same
+database: SIGNOFF PASS, 29 passed (frozen, antenna, rebuilt, levels and
+faults not applicable). The records are [release
+1.1](runs/release.rst) and [closure run clean-4 and the release 1.1
+build](runs/clean4.rst); release 1.0 and clean-3 are in the same records
+and in [closure run clean-3](runs/clean3.rst), and all runs are listed in
 [bpu runs](runs/index.rst). Timing is sign-off's, on its own extraction,
 at SS (0.63 V, 100 C) for setup and FF for hold unless a corner is named.
 Figures that pass through an SRAM rest on its typical-only Liberty and
 are estimates.
 
-| target | specification | release 1.0 (clean-3) | source |
+| target | specification | release 1.1 (rel-11) | source |
 |---|---|---|---|
-| core clock, setup | 1066.6 ps, slack at least 0 | +92.6 ps at SS (TT +203.9, FF +263.6) | sign-off |
-| hold | slack at least 0 | +1.6 ps at FF (SS +9.3, TT +6.4) | sign-off |
+| core clock, setup | 1066.6 ps, slack at least 0 | +71.2 ps at SS (TT +195.6, FF +262.4) | sign-off |
+| hold | slack at least 0 | +9.9 ps at FF (SS +34.7, TT +22.8) | sign-off |
 | register port clock, scan shift clock | 4 ns, 10 ns | met in both modes at SS, TT and FF (shift setup +480.7 ps at SS) | sign-off |
 | latency, no training pending | at most 8 cycles | 7 | bench, in sign-off |
 | blocks per 1,000 cycles, no training | at least 1000 | 1000 | bench, in sign-off |
 | blocks per 1,000 cycles, one update per eight blocks | at least 800 | 800 | bench, in sign-off |
-| clock insertion delay at SS | at most 350 ps | 307 ps latest register arrival (sign-off's mean 264.0 ps) | own `clock_tree` check on sign-off's SPEF |
-| clock skew at SS | at most 80 ps | 44 ps (sign-off 40.0 ps) | own `clock_tree` check |
-| clock slew at TT | at most 60 ps | 40.7 ps | sign-off |
+| clock insertion delay at SS | at most 350 ps | 307 ps latest register arrival (sign-off's mean 264.2 ps) | own `clock_tree` check on sign-off's SPEF |
+| clock skew at SS | at most 80 ps | 44 ps (sign-off 39.9 ps) | own `clock_tree` check |
+| clock slew at TT | at most 60 ps | 40.8 ps | sign-off |
 | history loop setup slack at SS | at least 53 ps | 487.3 ps | own `history_loop` check |
 | SLVT share of cells | at most 25% | 9.1% | own `vt_share` check |
 | utilization at the floorplan | 54% | 54.06% | own `utilization` check |
 | outline | width 1.5 times height | 234.90 x 156.60 um, 1.500, 36,785 um2 (goal at most 36,786) | own check, sign-off goal |
 | static IR drop | at most 2% a rail | 0.667% VDD, 0.626% VSS at TT; 0.823% and 0.773% at SS (estimates, SRAMs at 4 mW each) | sign-off, `make power-ss` |
 | slew | Liberty's and 320 ps | 276.2 ps worst at SS, no pin over | sign-off |
-| cells | about 50,000 planned | 39,190 synthesized, 42,786 after routing (taps and fillers aside) | sign-off, own `vt_share` check |
+| cells | about 50,000 planned | 39,190 synthesized, 42,789 after routing (taps and fillers aside) | sign-off, own `vt_share` check |
 | SRAMs | nine 256 x 128 | nine `fakeram_256x128` | |
 | line and branch coverage | at least 90% | 99.13% and 96.97% (RTL unchanged since the freeze) | sign-off |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (RTL unchanged) | sign-off |
-| power on the workload | | 68.55 mW at TT, 68.37 mW at SS, 60.73 mW of it the SRAMs (estimate) | sign-off (TT), `make power-ss` (SS) |
-| DRC, LVS, routing | clean | clean (the deck on 77 of 384 windows, as sign-off samples; 36,205 markers in 16 rules that stock blocks break too are not judged) | sign-off |
+| power on the workload | | 68.56 mW at TT, 68.37 mW at SS, 60.74 mW of it the SRAMs (estimate) | sign-off (TT), `make power-ss` (SS) |
+| DRC, LVS, routing | clean | clean (the deck on 77 of 384 windows, as sign-off samples; 36,240 markers in 16 rules that stock blocks break too are not judged) | sign-off |
+
+Release 1.0 (clean-3) differed in the ECO only: setup +92.6 ps at SS,
+hold +1.6 ps at FF, 35 cells in its ECO.
 
 ## Status
 
-The block is signed off: release 1.0, the database of clean-3, has
-SIGNOFF PASS from the sign-off command with its release bars, with an
-empty `signoff/pending`, and the six own checks pass on it. Every class
-that the last sign-off of the previous layout left open (drop, slew, clock
-slew, clock skew) is closed at its cause; the closure records say how
-([closure runs clean-1 and clean-2](runs/closure.rst), [closure run
-clean-3](runs/clean3.rst)).
+The block is signed off: release 1.1 has SIGNOFF PASS from the sign-off
+command with its release bars, with an empty `signoff/pending`, and the
+six own checks pass on it. Every class that an earlier sign-off left open
+(drop, slew, clock slew, clock skew, hold margin) is closed at its cause;
+the closure records say how ([closure runs clean-1 and
+clean-2](runs/closure.rst), [closure run clean-3](runs/clean3.rst),
+[closure run clean-4 and the release 1.1 build](runs/clean4.rst)).
 
-What was run for release 1.0: the whole `make signoff` (synthesis,
-floorplan, grid, scan, placement, trees, routing, the ECO stage, the
-views, the sign-off command and the six own checks), then the release
-run of the sign-off command, the views check and its negative run, the
-test top's port timing at SS and FF, the SS power run, the own checks'
-negative runs, and CI (`.ci/run` on a fresh clone of 8816c47 with an
-empty HOME: passed in 902 s, against the 20-minute aim). What was not run: a second
-`make signoff` on a fresh clone of the commit that emptied the pending
-list, and a layout run with the changed ECO stage.
+What was run for release 1.1: the whole `make signoff` on a fresh clone
+of 0c805d3 (clean-4: synthesis, floorplan, grid, scan, placement, trees,
+routing, the ECO stage, the views, the sign-off command and the six own
+checks); on the rel-11 build, the ECO stage and the views of a1c3c3d on
+clean-3's routed database, the sign-off command with `--record`, the own
+checks, the release run of the sign-off command, the views check and its
+negative run, the test top's port timing at SS and FF, `make
+port-slack`, the SS power run and the own checks' negative runs; and CI
+(see the release record). What was not run: a `make signoff` from an
+empty build folder on a commit that carries a1c3c3d. Its stages before
+the ECO would repeat clean-3 and clean-4, as clean-4 repeated clean-3,
+but that has not been shown for a1c3c3d by such a run.
 
 Open:
-- Hold at FF is +1.6 ps, where the closure plan aimed at about +10 ps
-  for the 4 to 6 ps that a chip's flat timing reads worse than the block
-  alone. The ECO's hold repair judged one net on an estimate that the
-  scaled wire values make slow, and a second round of the same repair
-  made no edit (see the clean-3 record). The ECO stage now puts a delay
-  cell at each hold endpoint under the margin on the extraction first; a
-  scratch run of it on clean-3's routed database read +10.5 ps at FF and
-  +72.9 ps at SS on the flow's extraction, but release 1.0 does not carry
-  it and sign-off has not judged it. The chip should time the block's
-  inputs with that in mind.
+- Hold at FF is +9.9 ps in sign-off, against the closure plan's "about
+  +10 ps" for the 4 to 6 ps that a chip's flat timing reads worse than the
+  block alone. The ECO's margin is 12 ps on its own extraction, which
+  reads about 2 ps kinder than sign-off at the worst endpoint; a larger
+  margin has not been run.
+- No `make signoff` from an empty build folder has run on a commit that
+  carries a1c3c3d (see Status).
 - The scaled wire values make the estimates before routing pessimistic
-  for setup (global route +54.9 ps, extracted +95.2 ps on clean-3) and
-  optimistic for hold (+15.0 against -0.0 ps at FF).
+  for setup (global route +54.9 ps, extracted +95.2 ps on clean-3 and
+  clean-4) and optimistic for hold (+15.0 against -0.0 ps at FF).
 - The locked limits file says cells = 100000 is "the ceiling at twice"
   the planned ~50,000, while the sign-off command reads cells as the
   planned size; it is left as it is.
 - The Liberty models carry no OCV derate and give the block's port
   timing from the clock at its registers: the placed test top reads 34 to
   70 ps more setup slack and 15 to 53 ps more hold slack than the block's
-  own port timing (see the integration notes).
+  own port timing (release 1.1; see the integration notes).
 - The SRAM clock pins were hung on tree nets estimated 48 to 59 ps ahead
   of the register mean, to save hold buffers at their inputs; on
-  sign-off's parasitics they land from 0.9 ps ahead to 12.0 ps behind it.
-  Hold there is met by buffers all the same.
+  sign-off's parasitics they land from 1.1 ps ahead to 12.8 ps behind it
+  in release 1.1 (own check). Hold there is met by buffers all the same.
 
 Known weaknesses:
 - The plan's double-width clock trunk breaks the deck's rule against even
@@ -147,5 +161,8 @@ Known weaknesses:
   route side by side on this 48 GB machine.
 - The views of release 1.0 were rebuilt by every later target that
   needs them, because copied views kept their source's time. views.tcl
-  now stamps the copies (commit c6a70d5, after the release run); on the
-  release build a `make views` after that rebuild ran no tool.
+  now stamps the copies (commit c6a70d5); the release 1.1 views were
+  built once.
+- `make signoff` empties `build/flow` before it starts, as a clean run
+  must; started again in a build folder, it discards that folder's
+  databases (clean-4's were lost so).
