@@ -353,3 +353,9 @@ SS power run
 ``make power-ss`` on the rel-11 build: 68.37 mW at SS (leakage 2.31 mW),
 static drop 0.823% on VDD and 0.773% on VSS at ``g_bank[6]``, both
 passing; the same figures as on release 1.0.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of a8cdbe4 (the release 1.1 records) with an
+empty HOME passed in 825 s, within the 20-minute aim.

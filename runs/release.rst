@@ -98,6 +98,9 @@ views-check`` passed, ``make views-check-negative`` failed the spoiled
 abstract on its three faults as it must, and ``make top-timing`` met every
 port group (see the integration notes).
 
+CI (``.ci/run`` on a fresh clone of a8cdbe4, which adds the release 1.1
+records, with an empty HOME) passed in 825 s.
+
 Release 1.0
 -----------
 

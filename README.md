@@ -124,7 +124,8 @@ clean-3's routed database, the sign-off command with `--record`, the own
 checks, the release run of the sign-off command, the views check and its
 negative run, the test top's port timing at SS and FF, `make
 port-slack`, the SS power run and the own checks' negative runs; and CI
-(see the release record). What was not run: a `make signoff` from an
+(`.ci/run` on a fresh clone of a8cdbe4 with an empty HOME: passed in
+825 s, against the 20-minute aim). What was not run: a `make signoff` from an
 empty build folder on a commit that carries a1c3c3d. Its stages before
 the ECO would repeat clean-3 and clean-4, as clean-4 repeated clean-3,
 but that has not been shown for a1c3c3d by such a run.
