@@ -56,7 +56,10 @@ Views
      - abstract with the pins, the M9 supply straps and the blockages
    * - Liberty, SS and FF
      - ``make views``
-     - timing models of the routed block with its extracted parasitics
+     - timing models of the routed block with its extracted parasitics,
+       each corner written in a session of its own, and from the SDC
+       without the clock ports' driving cell; ``make views-check`` fails
+       if any delay table of the FF model is not below the SS model's
    * - netlist
      - ``make views``
      - final Verilog netlist, with the scan chains

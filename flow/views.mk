@@ -6,12 +6,15 @@ TOP_DIR        := build/top
 .PHONY: views-check views-check-negative top-place top-timing
 
 # Abstract against the die and the pin plan
-views-check: $(VIEWS_DIR)/bpu.lef $(FLOW_DIR)/$(FINAL).odb
-	$(VIEWS_OPENROAD) -python flow/checks/views_check.py $^
+# and the fast Liberty view against the slow one (flow/checks/lib_corners.py)
+views-check: $(VIEWS_DIR)/bpu.lef $(FLOW_DIR)/$(FINAL).odb $(VIEWS_DIR)/bpu_ss.lib $(VIEWS_DIR)/bpu_ff.lib
+	$(VIEWS_OPENROAD) -python flow/checks/views_check.py $(VIEWS_DIR)/bpu.lef $(FLOW_DIR)/$(FINAL).odb
+	$(PYTHON) flow/checks/lib_corners.py $(VIEWS_DIR)/bpu_ss.lib $(VIEWS_DIR)/bpu_ff.lib
 
 # The spoiled copy carries three planted faults, and views_check.py must exit
-# with an error and name every one of them in its FAIL lines.
-views-check-negative: $(VIEWS_DIR)/bpu.lef $(FLOW_DIR)/$(FINAL).odb
+# with an error and name every one of them in its FAIL lines. The spoiled
+# fast view carries one slow arc, which lib_corners.py must name.
+views-check-negative: $(VIEWS_DIR)/bpu.lef $(FLOW_DIR)/$(FINAL).odb $(VIEWS_DIR)/bpu_ss.lib $(VIEWS_DIR)/bpu_ff.lib
 	@mkdir -p $(NEGATIVE_DIR)
 	$(PYTHON) flow/checks/spoil_views.py $< $(NEGATIVE_DIR)/bpu.lef $(NEGATIVE_DIR)/views_faults.txt
 	@status=0; \
@@ -28,6 +31,20 @@ views-check-negative: $(VIEWS_DIR)/bpu.lef $(FLOW_DIR)/$(FINAL).odb
 	  echo "views-check-negative: PASS views_check.py failed the spoiled abstract and named all $$(wc -l < $(NEGATIVE_DIR)/views_faults.txt) faults"; \
 	else \
 	  echo "views-check-negative: FAIL views_check.py exited with $$status on the spoiled abstract, see $(NEGATIVE_DIR)/views_check.log"; \
+	  exit 1; \
+	fi
+	$(PYTHON) flow/checks/spoil_lib.py $(VIEWS_DIR)/bpu_ss.lib $(VIEWS_DIR)/bpu_ff.lib \
+	  $(NEGATIVE_DIR)/bpu_ff.lib $(NEGATIVE_DIR)/lib_faults.txt
+	@status=0; \
+	$(PYTHON) flow/checks/lib_corners.py $(VIEWS_DIR)/bpu_ss.lib $(NEGATIVE_DIR)/bpu_ff.lib \
+	  > $(NEGATIVE_DIR)/lib_corners.log 2>&1 || status=$$?; \
+	cat $(NEGATIVE_DIR)/lib_corners.log; \
+	fault=$$(cat $(NEGATIVE_DIR)/lib_faults.txt); \
+	if [ $$status -ne 0 ] && [ -n "$$fault" ] && grep -qF "lib_corners: FAIL $$fault:" $(NEGATIVE_DIR)/lib_corners.log \
+	    && tail -n 1 $(NEGATIVE_DIR)/lib_corners.log | grep -qE '^lib_corners: FAIL [0-9]+ failures$$'; then \
+	  echo "views-check-negative: PASS lib_corners.py failed the spoiled fast view and named its slow arc"; \
+	else \
+	  echo "views-check-negative: FAIL lib_corners.py exited with $$status on the spoiled fast view, see $(NEGATIVE_DIR)/lib_corners.log"; \
 	  exit 1; \
 	fi
 

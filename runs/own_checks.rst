@@ -254,3 +254,26 @@ copy::
 
 The own checks themselves pass on the release 1.1 database (see the
 record of clean-4 and the release 1.1 build).
+
+Liberty corner check
+--------------------
+
+``make views-check`` also runs ``flow/checks/lib_corners.py``: with both
+corners loaded in one session, a timing model writer can give the fast
+view the slow corner's clock-to-output, which hides hold misses at a top
+(``signoff help closing``, asap7 at 20,000 cells and more). The views are
+written one corner a session; the check reads them back and fails where
+any delay table of the FF view is not below the same table of the SS
+view, or where the views' pins, arcs or indices differ. On the release
+1.1 views (build rel-11, with ``make -o`` on the views and databases so
+that nothing was rebuilt)::
+
+   lib_corners: PASS 348 delay tables on 429 pins, fast at most 0.701 of slow
+
+``make views-check-negative`` gives it an FF view whose ``req_ready``
+clock-to-output rise table is the SS view's, and it fails on that arc::
+
+   planted: req_ready cell_rise from core_clk (rising_edge) carries the slow view's table
+   lib_corners: FAIL req_ready cell_rise from core_clk (rising_edge): fast 580.0 ps not below slow 580.0 ps
+   lib_corners: FAIL 1 failures
+   views-check-negative: PASS lib_corners.py failed the spoiled fast view and named its slow arc

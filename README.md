@@ -43,7 +43,7 @@ result below. Nothing is fetched from a registry.
 | `make views` | the ECO stage on the routed database, then the hand-off views in `build/views` |
 | `make checks` | the project's own checks on the final layout |
 | `make checks-negative` | each own check on a spoiled copy of its input, which it must fail |
-| `make views-check`, `make views-check-negative` | the abstract against the die and the pin plan, and the same check on a spoiled abstract, which it must fail |
+| `make views-check`, `make views-check-negative` | the abstract against the die and the pin plan, and every delay table of the FF Liberty view below the SS view's (`flow/checks/lib_corners.py`); the same checks on a spoiled abstract and on an FF view with one SS table, which they must fail |
 | `make top-timing` | a small top that places the block from its LEF and times its ports from its Liberty, at SS for setup and FF for hold |
 | `make signoff` | a clean rebuild to the views, `signoff run signoff/bpu.toml`, then the own checks (`SIGNOFF_ARGS=--record` after a change that moves the recorded figures) |
 | `make power-ss`, `make drop-map` | sign-off's power and drop at SS (`signoff/bpu_power_ss.toml`), and a picture of the static drop of the last sign-off run |
