@@ -2,7 +2,7 @@ bpu runs
 ========
 
 Each run is named by its stage and the time its report was written
-(2026-12-19 and 2026-12-20, UTC). Timing is in ps, at SS (0.63 V, 100 C)
+(2026-12-19 to 2026-12-21, UTC). Timing is in ps, at SS (0.63 V, 100 C)
 for setup and FF for hold, with 5% OCV and the specification's uncertainty.
 Runs before detailed routing use estimated wire parasitics.
 
@@ -189,6 +189,16 @@ Runs before detailed routing use estimated wire parasitics.
      - 0
      - 0
      - 7,666.4
+   * - clean-5
+     - ``make signoff`` at 08b463d from an empty build folder; SIGNOFF
+       PASS, the same database as rel-11; release 1.1 (release run at
+       7744f7a)
+     - +71.2
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 7,666.4
 
 Cell areas leave out taps and the SRAMs (12,640.3 um2). The TNS column is
 in ps. From route-0355 on, timing is sign-off's, on its own extraction, and
@@ -207,6 +217,7 @@ Records
 - `Closure runs clean-1 and clean-2 <closure.rst>`__
 - `Closure run clean-3 <clean3.rst>`__
 - `Closure run clean-4 and the release 1.1 build <clean4.rst>`__
+- `Closure run clean-5 <clean5.rst>`__
 - `Releases 1.0 and 1.1 <release.rst>`__
 
 RTL freeze

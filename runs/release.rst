@@ -4,9 +4,12 @@ Releases 1.0 and 1.1
 Release 1.1
 -----------
 
-Release 1.1 of ``bpu`` is the database of build rel-11, judged by the
-sign-off command with its release bars. It differs from release 1.0 in
-the ECO stage only: 38 delay cells at the hold endpoints that read under
+Release 1.1 of ``bpu`` is the database that run clean-5 built from an
+empty build folder at 08b463d, judged by the sign-off command with its
+release bars; it was first built and judged as build rel-11, whose
+database clean-5 repeated file for file but for date stamps (`Closure run
+clean-5 <clean5.rst>`__). It differs from release 1.0 in the ECO stage
+only: 38 delay cells at the hold endpoints that read under
 12 ps at FF on the ECO's extraction, each at its endpoint's pin, in place
 of release 1.0's 35 cells of ``repair_timing -hold``.
 
@@ -36,6 +39,17 @@ of release 1.0's 35 cells of ``repair_timing -hold``.
      - about 1,100 s
      - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
        levels, faults
+   * - ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone with an
+       empty build folder, eight threads (run clean-5)
+     - 08b463d
+     - 10,407 s
+     - SIGNOFF PASS, 28 passed; the six own checks passed; the recorded
+       figures equal the committed ones
+   * - ``signoff run signoff/bpu.toml --release`` on the clean-5 build
+     - 7744f7a
+     - 1,152 s
+     - SIGNOFF PASS, 29 passed; not applicable: frozen, antenna, rebuilt,
+       levels, faults
 
 Between a1c3c3d and 3eac9b3 only ``flow/port_slack.py`` with its make
 target (a report that no stage of ``make signoff`` uses) and
@@ -44,9 +58,16 @@ changed, so the release run judged exactly what the rel-11 build holds.
 The rel-11 build is not a ``make signoff`` from an empty folder: its
 stages through the filler and GDS are clean-3's, which clean-4 had just
 repeated from nothing with the same reports and the same router rounds
-(`Closure run clean-4 and the release 1.1 build <clean4.rst>`__). A
-``make signoff`` from an empty folder on a commit that carries a1c3c3d
-takes about 2 h 45 min and has not been run.
+(`Closure run clean-4 and the release 1.1 build <clean4.rst>`__). Run
+clean-5 then made the whole block from an empty folder at 08b463d, which
+carries a1c3c3d: the same reports, router rounds, ECO, views and sign-off
+figures, and SIGNOFF PASS on its own. Between 08b463d and 7744f7a only
+the Liberty corner check of ``make views-check`` was added, so the second
+release run judged exactly what the clean-5 build holds.
+
+The release run's summary on the rel-11 build follows. The release run
+on the clean-5 build printed the same lines, notes and figures but for
+the order in which the checks finished and their times (1,152 s in all).
 
 The release run's summary::
 

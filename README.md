@@ -12,7 +12,8 @@ table sit in nine 256 x 128 SRAMs (`fakeram_256x128`). The block runs at
 
 ![routed layout of release 1.1](runs/final_rel11.png)
 
-The picture is the routed block of release 1.1 (build rel-11): the nine
+The picture is the routed block of release 1.1 (build rel-11, the same
+layout as clean-5): the nine
 SRAMs in a row along the north edge, the logic band below them, and the
 M5 to M7 signal wiring (supplies hidden).
 
@@ -55,31 +56,28 @@ its inputs or its settings changes.
 
 ## Results
 
-Release 1.1 is the routed database of run clean-3 with the ECO stage and
-the views of commit a1c3c3d (build rel-11). Run clean-4, `make signoff
-SIGNOFF_ARGS=--record` on a fresh clone of 0c805d3 with an empty build
-folder at the pinned eight threads (2 h 43 min), repeated clean-3 through
-routing (the same reports but for a date line, the same router rounds)
-and showed that the ECO's new hold step brings hold at FF to +10.2 ps;
-its sign-off failed on one pin, a delay cell that the step had placed on
-the far side of an SRAM (326.8 ps of slew against 320). Commit a1c3c3d
-places the cell at its pin. The rel-11 build ran that ECO stage and the
-views on clean-3's routed database (make's content stamps matched every
-earlier stage), then `signoff run signoff/bpu.toml --record` (SIGNOFF
-PASS, 28 passed) and the own checks. `signoff run signoff/bpu.toml
---release` at 3eac9b3, whose changes since a1c3c3d touch no input of the
-layout (the port-slack report and the recorded figures), judged the same
-database: SIGNOFF PASS, 29 passed (frozen, antenna, rebuilt, levels and
-faults not applicable). The records are [release
-1.1](runs/release.rst) and [closure run clean-4 and the release 1.1
-build](runs/clean4.rst); release 1.0 and clean-3 are in the same records
-and in [closure run clean-3](runs/clean3.rst), and all runs are listed in
-[bpu runs](runs/index.rst). Timing is sign-off's, on its own extraction,
-at SS (0.63 V, 100 C) for setup and FF for hold unless a corner is named.
-Figures that pass through an SRAM rest on its typical-only Liberty and
-are estimates.
+Release 1.1 comes from run clean-5: `make signoff SIGNOFF_ARGS=--record`
+on a fresh clone of commit 08b463d with an empty build folder, at the
+pinned eight threads, synthesis to GDS, the ECO stage, the views, the
+sign-off command and the six own checks in 10,407 s (2 h 53 min). It ended
+SIGNOFF PASS (28 passed) with every own check passing, and
+`signoff run signoff/bpu.toml --release` on its build at 7744f7a, which
+adds only the Liberty corner check of `make views-check`, gave SIGNOFF
+PASS with the release bars (29 passed; frozen, antenna, rebuilt, levels
+and faults not applicable). Through routing clean-5 repeated clean-3 and
+clean-4 report for report and round for round; its ECO, views and
+sign-off figures are those of build rel-11, where release 1.1 was first
+judged (clean-3's routed database with the ECO of a1c3c3d, after clean-4
+had failed on one delay cell's slew). The records are [closure run
+clean-5](runs/clean5.rst), [releases 1.0 and 1.1](runs/release.rst) and
+[closure run clean-4 and the release 1.1 build](runs/clean4.rst);
+release 1.0 and clean-3 are in [closure run clean-3](runs/clean3.rst),
+and all runs are listed in [bpu runs](runs/index.rst). Timing is
+sign-off's, on its own extraction, at SS (0.63 V, 100 C) for setup and FF
+for hold unless a corner is named. Figures that pass through an SRAM
+rest on its typical-only Liberty and are estimates.
 
-| target | specification | release 1.1 (rel-11) | source |
+| target | specification | release 1.1 (clean-5 at 08b463d, the same in rel-11) | source |
 |---|---|---|---|
 | core clock, setup | 1066.6 ps, slack at least 0 | +71.2 ps at SS (TT +195.6, FF +262.4) | sign-off |
 | hold | slack at least 0 | +9.9 ps at FF (SS +34.7, TT +22.8) | sign-off |
@@ -108,27 +106,29 @@ hold +1.6 ps at FF, 35 cells in its ECO.
 
 ## Status
 
-The block is signed off: release 1.1 has SIGNOFF PASS from the sign-off
-command with its release bars, with an empty `signoff/pending`, and the
-six own checks pass on it. Every class that an earlier sign-off left open
-(drop, slew, clock slew, clock skew, hold margin) is closed at its cause;
-the closure records say how ([closure runs clean-1 and
+The block is signed off: one `make signoff` from an empty build folder
+(clean-5) ends with SIGNOFF PASS and the six own checks passing, and the
+sign-off command's release run on that build passes its release bars,
+with an empty `signoff/pending`. Every class that an earlier sign-off
+left open (drop, slew, clock slew, clock skew, hold margin) is closed at
+its cause; the closure records say how ([closure runs clean-1 and
 clean-2](runs/closure.rst), [closure run clean-3](runs/clean3.rst),
-[closure run clean-4 and the release 1.1 build](runs/clean4.rst)).
+[closure run clean-4 and the release 1.1 build](runs/clean4.rst),
+[closure run clean-5](runs/clean5.rst)).
 
 What was run for release 1.1: the whole `make signoff` on a fresh clone
-of 0c805d3 (clean-4: synthesis, floorplan, grid, scan, placement, trees,
-routing, the ECO stage, the views, the sign-off command and the six own
-checks); on the rel-11 build, the ECO stage and the views of a1c3c3d on
-clean-3's routed database, the sign-off command with `--record`, the own
-checks, the release run of the sign-off command, the views check and its
-negative run, the test top's port timing at SS and FF, `make
-port-slack`, the SS power run and the own checks' negative runs; and CI
-(`.ci/run` on a fresh clone of a8cdbe4 with an empty HOME: passed in
-825 s, against the 20-minute aim). What was not run: a `make signoff` from an
-empty build folder on a commit that carries a1c3c3d. Its stages before
-the ECO would repeat clean-3 and clean-4, as clean-4 repeated clean-3,
-but that has not been shown for a1c3c3d by such a run.
+of 08b463d with an empty build folder (clean-5: synthesis, floorplan,
+grid, scan, placement, trees, routing, the ECO stage, the views, the
+sign-off command with `--record` and the six own checks); on its build,
+the release run of the sign-off command at 7744f7a, the views check and
+its negative run (abstract and Liberty corners), the test top's port
+timing at SS and FF, the block's port slack, the SS power run and the own
+checks' negative runs; and CI (`.ci/run` on a fresh clone with an empty
+HOME, see [closure run clean-5](runs/clean5.rst)). The same figures came
+first from the rel-11 build (clean-3's routed database, the ECO and views
+of a1c3c3d), which the clean run rebuilt file for file but for date
+stamps. What was not run: the sign-off command's deck on the windows
+that its sample leaves out (it draws 77 of 384; `--seed` draws others).
 
 Open:
 - Hold at FF is +9.9 ps in sign-off, against the closure plan's "about
@@ -136,11 +136,9 @@ Open:
   block alone. The ECO's margin is 12 ps on its own extraction, which
   reads about 2 ps kinder than sign-off at the worst endpoint; a larger
   margin has not been run.
-- No `make signoff` from an empty build folder has run on a commit that
-  carries a1c3c3d (see Status).
 - The scaled wire values make the estimates before routing pessimistic
-  for setup (global route +54.9 ps, extracted +95.2 ps on clean-3 and
-  clean-4) and optimistic for hold (+15.0 against -0.0 ps at FF).
+  for setup (global route +54.9 ps, extracted +95.2 ps on clean-3,
+  clean-4 and clean-5) and optimistic for hold (+15.0 against -0.0 ps at FF).
 - The locked limits file says cells = 100000 is "the ceiling at twice"
   the planned ~50,000, while the sign-off command reads cells as the
   planned size; it is left as it is.
