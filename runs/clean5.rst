@@ -179,3 +179,11 @@ clean-5 gave the same routed database (by its reports and router
 rounds), and rel-11 and clean-5 the same ECO and views. The difference
 that the closure plan asked to look for, between the clean run and the
 database built stage by stage, is none here.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 313308f (the clean-5 records) with an
+empty HOME passed in 1,125 s, within the 20-minute aim but 300 s more
+than on a8cdbe4 (825 s); its global placement took 493 s, where clean-5's
+took 351 s on the same inputs, and nothing else ran on the machine.
