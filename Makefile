@@ -12,16 +12,27 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/rel12.mk
 
 # Landing checks
-# The RTL checks of the sign-off tool, the bench's own negative run, and the
-# flow through global placement with its floorplan and constraint checks.
-CI_CHECKS := lock,design,bench,coverage,mutants
+# The RTL checks of the sign-off tool on release 1.1 and on release 1.2's
+# patched copy, beside the flow through global placement with its floorplan
+# and constraint checks, then the negative runs of the bench and the
+# floorplan check.
+CI_CHECKS       := lock,design,bench
+CI_REL12_CHECKS := lock,design,bench,coverage,mutants
 
-ci: ci-rtl bench-negative ci-flow check-floorplan-negative
+ci:
+	$(MAKE) -j 2 ci-rtl ci-flow
+	$(MAKE) bench-negative check-floorplan-negative
 
-ci-rtl:
+define signoff_partial
 	@mkdir -p build/signoff
-	signoff run signoff/bpu.toml -j $(NUM_THREADS) --only $(CI_CHECKS) --out build/signoff/ci_rtl \
-	  > build/signoff/ci_rtl.log 2>&1; status=$$?; cat build/signoff/ci_rtl.log; \
-	  test $$status -eq 0 && tail -n 1 build/signoff/ci_rtl.log | grep -q '^SIGNOFF PARTIAL'
+	signoff run signoff/$(1).toml -j $(NUM_THREADS) --only $(2) --out build/signoff/ci_$(1) \
+	  > build/signoff/ci_$(1).log 2>&1; status=$$?; cat build/signoff/ci_$(1).log; \
+	  test $$status -eq 0 && tail -n 1 build/signoff/ci_$(1).log | grep -q '^SIGNOFF PARTIAL'
+endef
+
+ci-rtl: rel12-src
+	$(call signoff_partial,bpu,$(CI_CHECKS))
+	$(call signoff_partial,bpu_rel12,$(CI_REL12_CHECKS))

@@ -4,11 +4,14 @@ bpu design review
 The plan was reviewed before design work by working concrete cases through
 it and recomputing its budgets. The first review found R1 to R11, and a
 second review of the fixed plan found S1 to S5. The first full sign-off run
-of the routed block then showed four cases in the plan itself, C1 to C4.
-Each row names the test or run that keeps its case settled. C3 and C4 are
-in the flow, but their runs (the sign-off run of the layout that holds the
-spares, and the ECO stage on a routed database of it) have not been made
-yet, and the clock check of C2 waits for that sign-off run's parasitics.
+of the routed block then showed four cases in the plan itself, C1 to C4,
+and the closure runs that followed showed C5 to C8. Each row names the
+test or run that keeps its case settled. The runs of C2 to C4 have been
+made: every closure run from clean-3 on holds the spares and passes
+sign-off, its ECO stage adds and routes cells on the routed database, and
+the clock check reads that run's sign-off parasitics (clean-5 for release
+1.1). The plan of release 1.2, a metal-only ECO, was reviewed in the same
+way (E1 to E5, below), and its run added E6 and E7.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +243,100 @@ yet, and the clock check of C2 waits for that sign-off run's parasitics.
        (clean-4, 326.8 ps); it is placed at the pin.
      - clean-4 (+10.2 ps at FF, one slew failure) and release 1.1 (38
        cells, +9.9 ps at FF, +71.2 ps setup at SS, SIGNOFF PASS)
+
+Release 1.2
+-----------
+
+The release 1.2 plan changes the path bits (the bpu interface, Release
+1.2) by rewiring spare gates on release 1.1's routed database. The review
+worked the plan through the released design by reading. The change itself
+held: ``block_addr_low`` feeds only the index-stage copies, the
+checkpoint's stored bits and the redirect's path bits, no metadata carries
+address bits, and ``request_addr[17:16]`` is valid whenever the stage-2
+clock gate opens. E6 and E7 came up in the run itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The bench opens ``tests/cases/NAME.core`` from the project's root,
+       where sign-off runs it, so the release 1.2 configuration's bench
+       would read release 1.1's traces. Address bits 23:22 are random in
+       the existing runs, so the first prediction whose feature 1 index
+       moves would mismatch, and bench, gatesim, coverage and mutants
+       would fail.
+     - serious
+     - The patched bench takes its case folder from ``+cases`` (default
+       ``tests/cases/``), and the patched copy's design description passes
+       the copy's folder.
+     - the release 1.2 configuration's bench in CI and in sign-off
+   * - E2
+     - The design lists twelve runs, the most that sign-off's design check
+       allows, so a separate run for the new term would fail the design
+       check.
+     - serious
+     - The new stimulus (four blocks whose address bits 7:6 agree and
+       whose bits 23:22 differ, taken branches, then redirects to three of
+       them) goes into the ``redirect`` run's generator.
+     - the patched ``redirect`` run fails on release 1.1's RTL (cycle 321,
+       ``pred_meta`` feature 1 index; with the older traffic's bits 23:22
+       cleared, cycle 1793, just after the first repair) and passes on the
+       patched RTL
+   * - E3
+     - CI took 1,125 s, and a second sign-off call with bench, coverage
+       and mutants on the patched copy adds about 250 to 350 s, past the
+       20-minute aim.
+     - moderate
+     - The release 1.2 configuration takes lock, design, bench, coverage
+       and mutants, the release 1.1 configuration lock, design and bench,
+       and both calls run beside the flow's global placement, which shares
+       no input with them.
+     - CI's recorded time (runs/rel12.rst)
+   * - E4
+     - The spare gates, their tie cells and tie nets are do-not-touch, so
+       disconnecting a spare's input from its tie net stops OpenROAD at
+       the first edit.
+     - moderate
+     - The ECO clears the mark on the chosen spares and their tie nets
+       only. Each tie cell stays in place with its output on the cut tie
+       net, so the base layers are unchanged.
+     - the ECO report, with the spares used and left
+   * - E5
+     - The timing ECO's route script reads and rewrites the fixed stage
+       files of ``build/flow``, so run as is it would route release 1.1's
+       timing ECO again and overwrite the files that the rebuild compares
+       with clean-5.
+     - moderate
+     - Release 1.2 has its own flow folder, ``build/rel12/flow``. The
+       metal ECO writes its database there and runs the unchanged route
+       and finish scripts with the flow folder pointed at it. The
+       ``[frozen]`` start stays release 1.1's final database.
+     - the clean ``make signoff``, whose release 1.1 reports must equal
+       clean-5's
+   * - E6
+     - Two bench runs rested on the release 1.1 path bits. The
+       ``saturation`` run's probe block no longer read its own rows (the
+       generator stopped), and the ``threshold`` run no longer reached the
+       hold at 255 within its fixed wait.
+     - moderate
+     - The probe address clears bits 23:22, so its path bits stay zero,
+       and the threshold run waits for the hold, up to 1,500 cycles.
+     - the patched ``saturation`` and ``threshold`` runs in sign-off; the
+       threshold run's seed loads on an adaptation edge fell from 2 to 1,
+       still at its bar of one
+   * - E7
+     - The released netlist has no net that carries ``request_addr[16]``
+       or ``request_addr[17]`` true. The scan flops give only QN, and
+       synthesis fed the old hash through those inverted nets.
+     - minor
+     - The ECO picks the kind and polarity from the truth table: an XOR
+       of the two inverted nets equals the XOR of the true values, so
+       each bit takes an ``XOR2x2`` on both registers' QN nets.
+     - the netlist comparison and ECO report (runs/rel12.rst)
+

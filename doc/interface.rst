@@ -717,3 +717,26 @@ With ``enable`` low, requests are still accepted and answered at normal
 latency with every position not taken and no low margin, the history still
 takes those not-taken branches, redirects still act, and retires are
 accepted and dropped.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the path bits alone. Position p of a block inserts
+
+.. code-block:: text
+
+   pbits(p) = p[1:0] ^ p[3:2] ^ A[1:0] ^ A[17:16]           A = req_addr[47:6]
+
+so address bits 23:22 join bits 7:6. In release 1.1 two blocks whose
+address bits 7:6 agree insert the same path bits for the same positions,
+wherever they lie. The new term separates blocks that lie in different
+4 MiB regions, so the path history and the feature 1 index tell such
+blocks apart.
+
+The stored address bits of a checkpoint, and with them the path bits that
+a redirect inserts (Redirect), are ``A[1:0] ^ A[17:16]`` of the block. The
+path history, its fold, the address hashes, the checkpoint file, the
+metadata and every port are as in release 1.1. Predictions differ from
+release 1.1's only through the path history. Release 1.2 is made as a
+metal-only change of release 1.1's layout, described in the bpu design
+specification (Release 1.2).

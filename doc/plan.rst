@@ -772,6 +772,56 @@ slew limit (clean-4). A Vt twin keeps
 every pin where it was, so a swap needs no new wire. The same stage serves a
 metal-only ECO after release, with the spare gates in place of new cells.
 
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 adds address bits 23:22 to the path bits (the bpu interface,
+Release 1.2). In the RTL the stage-2 register ``block_addr_low`` in the
+front is loaded with ``request_addr[1:0] ^ request_addr[17:16]`` in place
+of ``request_addr[1:0]``. Everything downstream (the index-stage copies
+``addr_low3`` to ``addr_low6``, the checkpoint's stored bits and the
+redirect's path bits) then carries the new value, and every register
+keeps its name. The change is two XOR gates on two register inputs, well
+away from the history loop, so it is made as a metal-only ECO on release
+1.1's routed database, with every cell where it is.
+
+The released RTL, model, bench and cases stay as they are, so that make
+still rebuilds release 1.1. The change is kept as patches in
+``eco/rel12/``: ``design.patch`` for the RTL, the reference model, the
+case generator and the bench, and ``cases.patch``, the regenerated cases
+(written by ``eco/rel12/make_cases_patch.sh``). ``make rel12-src`` applies
+them to a copy in ``build/rel12/src``. The bench takes its case folder
+from ``+cases``, because sign-off runs it from the project's root. The
+new stimulus is part of the ``redirect`` run, since the design check
+allows twelve runs.
+
+The gates to add are found by synthesizing the patched copy and comparing
+it with the released netlist (``flow/netlist_diff.py``). Both netlists
+are simulated on the same random register, input and SRAM output values,
+and every register's next state, every output and every SRAM and clock
+gate input is compared. Registers whose next state differs get their
+support and truth table from the new netlist, and the released netlist
+gives the nets that carry each support signal, true or inverted. The ECO
+(``flow/metal_eco.tcl``) then picks for each register the spare kind and
+input polarities that make its table from those nets, and takes the
+nearest unused spare of that kind. It clears the do-not-touch mark on
+that spare and its tie net, moves the spare's inputs off the tie net,
+wires the spare between the support nets and the register's ``D``, and
+destroys the wires of the touched nets alone before an incremental
+global route. The timing ECO's route and finish scripts then run
+unchanged with the flow folder pointed at ``build/rel12/flow``, so
+release 1.1's files stay as they were built. If no spare kind or no
+unused spare fits, the ECO stops before its first edit.
+
+``signoff/bpu_rel12.toml`` judges the result with the same locked
+limits. Its design is the patched copy and its ``files.synth`` the
+patched synthesis, so equivalence, the RTL comparison, the bench on RTL
+and gates, coverage and mutants judge the new function. Its ``[frozen]``
+table starts from release 1.1's final database and keeps the ports,
+clock tree, placement, base layers, pins and their order, outline, and
+the supply layers M8 and M9, and its goals allow no cell added, removed,
+resized or moved.
+
 
 Verification
 ------------

@@ -136,8 +136,9 @@ define run_check
 endef
 
 CHECK_NAMES := clock_tree vt_share utilization history_loop scan_shift reset_x
+CHECK_FLOORPLAN_ODB ?= $(FLOW_DIR)/2_1_floorplan.odb
 CHECK_ENV   := env CHECK_ODB=$(FLOW_DIR)/$(FINAL).odb CHECK_NETLIST=$(abspath $(FLOW_DIR)/$(FINAL).v) \
-  CHECK_FLOORPLAN=$(FLOW_DIR)/2_1_floorplan.odb SCAN_CHAINS=$(abspath $(FLOW_DIR)/4_cts_scan_chains.txt) \
+  CHECK_FLOORPLAN=$(CHECK_FLOORPLAN_ODB) SCAN_CHAINS=$(abspath $(FLOW_DIR)/4_cts_scan_chains.txt) \
   CHECK_DIR=$(abspath $(CHECK_DIR)) CHECK_SPEF_DIR=$(abspath $(SIGNOFF_DIR)/parasitics)
 
 checks: $(addprefix $(FLOW_DIR)/$(FINAL),.odb .v) | $(KIT_LIBS)
@@ -152,11 +153,35 @@ checks: $(addprefix $(FLOW_DIR)/$(FINAL),.odb .v) | $(KIT_LIBS)
 
 # Full rebuild, sign-off and own checks
 # The build starts from nothing so that no output of an older run is signed
-# off. The own checks run even when sign-off fails.
+# off. Release 1.1's database is built and judged with signoff/bpu.toml;
+# release 1.2's metal ECO on it is judged with signoff/bpu_rel12.toml. The
+# two branches run side by side once release 1.1's database stands, and each
+# runs its own checks even when its sign-off fails. The verdicts are
+# collected in build/signoff/results.
 # SIGNOFF_ARGS passes --record after a change that moves the recorded figures.
-SIGNOFF_ARGS ?=
+SIGNOFF_ARGS    ?=
+SIGNOFF_RESULTS := build/signoff/results
+
+.PHONY: signoff-base signoff-rel12
 
 signoff:
-	rm -rf $(FLOW_DIR) $(VIEWS_DIR)
-	$(MAKE) views
-	status=0; signoff run signoff/bpu.toml $(SIGNOFF_ARGS) || status=1; $(MAKE) checks || status=1; exit $$status
+	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(REL12_DIR) $(SIGNOFF_RESULTS)
+	-$(MAKE) -j 2 -k signoff-base signoff-rel12
+	@cat $(SIGNOFF_RESULTS)/*.txt 2>/dev/null || true
+	@for result in bpu bpu_checks bpu_rel12 bpu_rel12_checks; do \
+	  grep -q ': PASS$$\|: SIGNOFF PASS$$' $(SIGNOFF_RESULTS)/$$result.txt 2>/dev/null || { echo "make signoff: $$result did not pass"; exit 1; }; \
+	done
+
+define signoff_branch
+	@mkdir -p $(SIGNOFF_RESULTS)
+	signoff run signoff/$(1).toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_RESULTS)/$(1).log; \
+	  echo "$(1): $$(tail -n 1 $(SIGNOFF_RESULTS)/$(1).log)" > $(SIGNOFF_RESULTS)/$(1).txt
+	if $(2) > $(SIGNOFF_RESULTS)/$(1)_checks.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  cat $(SIGNOFF_RESULTS)/$(1)_checks.log; echo "$(1) own checks: $$verdict" > $(SIGNOFF_RESULTS)/$(1)_checks.txt
+endef
+
+signoff-base: views
+	$(call signoff_branch,bpu,$(MAKE) --no-print-directory checks)
+
+signoff-rel12: rel12-views
+	$(call signoff_branch,bpu_rel12,$(MAKE) --no-print-directory rel12-checks)

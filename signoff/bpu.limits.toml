@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells; this is the ceiling at twice that
+# Twice the specification's planned ~50,000 cells, since synthesis settings alone
+# move the count by half; the sign-off command bars synthesis at 1.5 times this
 cells = 100000
 
 [limits]

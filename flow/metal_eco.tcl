@@ -1,0 +1,332 @@
+# Metal-only ECO of bpu: spare gates wired in by metal alone
+# METAL_STEP=edit: release 1.1's final database (METAL_BASE); the plan of
+#   flow/netlist_diff.py names each register whose next state changes, its
+#   truth table over its support and the nets that carry each support signal.
+#   Each register gets the nearest unused spare gate that makes its table from
+#   those nets. The spare and its tie net lose their do-not-touch mark, the
+#   tie net is cut, the spare is wired in, the wires of the touched nets are
+#   destroyed and those nets alone get an incremental global route. Writes
+#   7_1_eco.odb in FLOW_DIR for the timing ECO's route and finish steps.
+# METAL_STEP=report: slack of every touched path after the route, on the
+#   route step's extraction.
+set flow_dir $::env(FLOW_DIR)
+set step $::env(METAL_STEP)
+set_thread_count $::env(NUM_THREADS)
+
+# Design and corners
+define_corners ss ff
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner ss $lib
+}
+read_liberty -corner ss $::env(MACRO_LIB)
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner ff $lib
+}
+read_liberty -corner ff $::env(MACRO_LIB)
+if {$step eq "edit"} {
+  read_db $::env(METAL_BASE)
+  set spef $::env(METAL_BASE_SPEF)
+} else {
+  read_db $flow_dir/7_2_eco_route.odb
+  set spef $flow_dir/7_eco_after.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+source $::env(SETRC_TCL)
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+
+set block [ord::get_db_block]
+set um [$block getDbUnitsPerMicron]
+
+# Plan
+set handle [open $flow_dir/metal_eco_plan.txt]
+set changes {}
+set sources [dict create]
+foreach line [split [read $handle] \n] {
+  if {[regexp {^register (\S+) table (\S+) support (.*)$} $line -> register table support]} {
+    lappend changes [list $register $table [split [string trim $support]]]
+  } elseif {[regexp {^source (\S+) true(.*) inverted(.*)$} $line -> register true inverted]} {
+    dict set sources $register [list [string trim $true] [string trim $inverted]]
+  }
+}
+close $handle
+if {![llength $changes]} {
+  error "metal ECO: the plan names no changed register"
+}
+
+# Touched paths: into each changed register, out of each support register
+proc touched_paths {title} {
+  global changes report
+  puts $report "\n$title"
+  puts $report [format "%-44s %10s %10s" "path" "setup SS" "hold FF"]
+  set registers {}
+  foreach change $changes {
+    lassign $change register table support
+    set pin [get_pins -quiet "[string map {[ \\[ ] \\]} $register]/D"]
+    if {![llength $pin]} {
+      error "metal ECO: no D pin on $register"
+    }
+    lappend registers [list "to $register" -to $pin]
+    foreach source $support {
+      lappend registers [list "from $source" -from [get_cells [string map {[ \\[ ] \\]} $source]]]
+    }
+  }
+  # A search frees the paths of the one before, so each slack is read at once
+  foreach entry [lsort -unique -index 0 $registers] {
+    lassign $entry label option object
+    set slacks {}
+    foreach {delay corner} {max ss min ff} {
+      set paths [find_timing_paths $option $object -path_delay $delay -corner $corner]
+      if {![llength $paths]} {
+        error "metal ECO: no $delay path $label at $corner"
+      }
+      lappend slacks [get_property [lindex $paths 0] slack]
+    }
+    puts $report [format "%-44s %10.1f %10.1f" $label {*}$slacks]
+  }
+  flush $report
+}
+
+if {$step eq "report"} {
+  set report [open $flow_dir/7_eco.rpt a]
+  touched_paths "touched paths after the ECO (extracted)"
+  close $report
+  exit
+}
+
+set report [open $flow_dir/7_eco.rpt w]
+puts $report "metal ECO on $::env(METAL_BASE)"
+touched_paths "touched paths before the ECO (release 1.1's extraction)"
+
+# Spares
+# A spare is unused while every input sits on its own tie net.
+proc spare_unused {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} {
+      set net [$term getNet]
+      if {$net eq "NULL" || ![string match *_tie_lo [$net getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc spare_group_name {inst} {
+  regsub {^spare_([a-z0-9]+)_.*$} [$inst getName] {\1} group
+  return $group
+}
+
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match *_tie [$inst getName]]} {
+    lappend spares $inst
+  }
+}
+puts $report "\n[llength $spares] spare gates in the base"
+
+# Functions of the two-input kinds, as truth tables over (A, B) with A the
+# low bit of the pattern; a one-input kind uses A alone
+set kinds {
+  XOR2x2 {0 1 1 0}
+  XNOR2x2 {1 0 0 1}
+  NAND2x2 {1 1 1 0}
+  NOR2x2 {1 0 0 0}
+  INVx2 {1 0}
+  BUFx4 {0 1}
+}
+
+# The database keeps bus brackets escaped in instance and net names
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc net_of {name} {
+  set net [[ord::get_db_block] findNet [db_name $name]]
+  if {$net eq "NULL"} {
+    error "metal ECO: no net $name in the base"
+  }
+  return $net
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Choose a kind and input polarities for each change
+set edits {}
+set used {}
+foreach change $changes {
+  lassign $change register table support
+  set target [$block findInst [db_name $register]]
+  if {$target eq "NULL"} {
+    error "metal ECO: no register $register in the base"
+  }
+  set width [llength $support]
+  set choice {}
+  dict for {kind function} $kinds {
+    if {[llength $function] != (1 << $width)} {
+      continue
+    }
+    # Each input inverted or not: a support signal's true or inverted net
+    for {set polarity 0} {$polarity < (1 << $width)} {incr polarity} {
+      set nets {}
+      for {set bit 0} {$bit < $width} {incr bit} {
+        lassign [dict get $sources [lindex $support $bit]] true inverted
+        set candidates [expr {($polarity >> $bit) & 1 ? $inverted : $true}]
+        if {![llength $candidates]} {
+          break
+        }
+        lappend nets [lindex $candidates 0]
+      }
+      if {[llength $nets] != $width} {
+        continue
+      }
+      set match 1
+      for {set pattern 0} {$pattern < (1 << $width)} {incr pattern} {
+        set gate_input [expr {$pattern ^ $polarity}]
+        if {[lindex $function $gate_input] != [string index $table $pattern]} {
+          set match 0
+          break
+        }
+      }
+      if {$match} {
+        set choice [list $kind $nets]
+        break
+      }
+    }
+    if {[llength $choice]} {
+      break
+    }
+  }
+  if {![llength $choice]} {
+    puts $report "no spare kind makes $register (table $table over $support) from the nets at hand"
+    close $report
+    error "metal ECO: no spare kind for $register; no cell was edited"
+  }
+  lassign $choice kind nets
+
+  # Nearest unused spare of that kind to the register and its sources
+  set points [list [centre $target]]
+  foreach name $nets {
+    set driver [[net_of $name] getFirstOutput]
+    if {$driver ne "NULL"} {
+      lappend points [centre [$driver getInst]]
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    lassign $point x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set goal_x [expr {$sum_x / [llength $points]}]
+  set goal_y [expr {$sum_y / [llength $points]}]
+  set best ""
+  foreach inst $spares {
+    if {![string match "${kind}_*" [[$inst getMaster] getName]] || $inst in $used || ![spare_unused $inst]} {
+      continue
+    }
+    lassign [centre $inst] x y
+    set distance [expr {abs($x - $goal_x) + abs($y - $goal_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts $report "no unused $kind spare left for $register"
+    close $report
+    error "metal ECO: no unused $kind spare for $register; no cell was edited"
+  }
+  lappend used $best
+  lappend edits [list $register $best $nets]
+  puts $report [format "%s: %s, inputs %s, spare %s (group %s) %.1f um from the centre of the register and its drivers" \
+    $register $kind [join $nets ", "] [$best getName] [spare_group_name $best] [expr {$best_distance / double($um)}]]
+}
+flush $report
+
+# Edits
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock M6-M7
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+global_route -start_incremental
+set touched [dict create]
+set index 0
+foreach edit $edits {
+  lassign $edit register spare nets
+  set target [$block findInst [db_name $register]]
+  set data [$target findITerm D]
+  set old [$data getNet]
+  set inputs {}
+  foreach term [$spare getITerms] {
+    if {[$term isInputSignal]} {
+      lappend inputs $term
+    }
+  }
+  set tie [[lindex $inputs 0] getNet]
+  $spare setDoNotTouch 0
+  $tie setDoNotTouch 0
+
+  # Cut the tie net and wire the spare's inputs
+  foreach term $inputs name $nets {
+    $term disconnect
+    set net [net_of $name]
+    $term connect $net
+    dict set touched $name $net
+  }
+  dict set touched [$tie getName] $tie
+
+  # The register's data input moves to the spare's output
+  set output [odb::dbNet_create $block eco12_data_$index]
+  foreach term [$spare getITerms] {
+    if {[$term isOutputSignal]} {
+      $term connect $output
+    }
+  }
+  $data disconnect
+  $data connect $output
+  dict set touched [$old getName] $old
+  dict set touched [$output getName] $output
+  puts $report "  $register/D: from [$old getName] to [$output getName]; [$spare getName] inputs on $nets; tie net [$tie getName] cut"
+  incr index
+}
+
+# Only the touched nets lose their wires
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts $report [format "\nedits: %d spares wired in, no cell added, removed, moved or resized; %d nets touched (%d had wires)" \
+  [llength $edits] [dict size $touched] $destroyed]
+dict for {name net} $touched {
+  puts $report "  net $name: [llength [$net getITerms]] pins"
+}
+
+# Spares left in each group
+set left [dict create]
+foreach inst $spares {
+  set group [spare_group_name $inst]
+  if {![dict exists $left $group]} {
+    dict set left $group {}
+  }
+  if {[spare_unused $inst]} {
+    dict lappend left $group [regsub {^.*_} [$inst getName] {}]
+  }
+}
+puts $report "\nspares left by group"
+dict for {group names} $left {
+  puts $report [format "  %-8s %2d: %s" $group [llength $names] [join [lsort $names] " "]]
+}
+flush $report
+
+global_route -end_incremental -congestion_report_file $flow_dir/7_eco_congestion.rpt
+close $report
+write_db $flow_dir/7_1_eco.odb
