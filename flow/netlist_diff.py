@@ -414,7 +414,8 @@ def main():
     for key in sorted(differing):
         kind, name, part = key
         if kind != "register" or part != "next":
-            failures.append(f"{kind} {name} {part}: differs, and a spare gate on a register's data input can't make it")
+            where = f"{kind} {name} {part}".strip()
+            failures.append(f"{where}: differs, and a spare gate on a register's data input can't make it")
             continue
         name = {old: new for new, old in changed.alias.items()}.get(name, name)
         cell, pins = changed.registers[name]

@@ -48,7 +48,7 @@ REL12_LIBS := $(SLOW_LIBS) $(MACRO_LIB)
 REL12_ENV  := env FLOW_DIR=$(REL12_FLOW) LOG_DIR=$(REL12_FLOW)/logs METAL_BASE=$(FLOW_DIR)/$(FINAL).odb \
   METAL_BASE_SPEF=$(FLOW_DIR)/7_eco_after.spef
 
-.PHONY: rel12-eco rel12-views rel12-checks rel12-picture
+.PHONY: rel12-eco rel12-views rel12-checks rel12-picture rel12-diff-negative rel12-views-check rel12-top-timing
 
 rel12-eco: $(REL12_FLOW)/7_eco.odb
 
@@ -92,3 +92,24 @@ rel12-checks: $(REL12_FLOW)/7_eco.odb
 
 rel12-picture: $(REL12_FLOW)/7_eco.odb
 	$(REL12_MAKE) picture
+
+rel12-views-check: rel12-views
+	$(REL12_MAKE) views-check
+
+rel12-top-timing: rel12-views
+	$(REL12_MAKE) TOP_DIR=$(REL12_DIR)/top top-timing port-slack
+
+# The netlist comparison must fail a changed netlist that no spare gate on
+# a register can make: release 1.1's own synthesis with the inverter on
+# pred_taken[3] turned into a buffer
+rel12-diff-negative: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/$(FINAL).v | $(KIT_LIBS)
+	@mkdir -p $(NEGATIVE_DIR)/netlist_diff
+	$(PYTHON) flow/checks/spoil_netlist.py $(FLOW_DIR)/1_synth.v 'pred_taken[3]' $(NEGATIVE_DIR)/netlist_diff/spoiled.v
+	@status=0; $(PYTHON) flow/netlist_diff.py $(NEGATIVE_DIR)/netlist_diff/plan.txt $(NEGATIVE_DIR)/netlist_diff/report.txt \
+	  $(FLOW_DIR)/$(FINAL).v $(NEGATIVE_DIR)/netlist_diff/spoiled.v $(REL12_LIBS) > $(NEGATIVE_DIR)/netlist_diff/log.txt 2>&1 || status=$$?; \
+	grep '^FAIL' $(NEGATIVE_DIR)/netlist_diff/log.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL output pred_taken\[3\]: differs' $(NEGATIVE_DIR)/netlist_diff/log.txt; then \
+	  echo "rel12-diff-negative: PASS netlist_diff.py failed the spoiled netlist on pred_taken[3]"; \
+	else \
+	  echo "rel12-diff-negative: FAIL netlist_diff.py exited with $$status, see $(NEGATIVE_DIR)/netlist_diff/log.txt"; exit 1; \
+	fi
