@@ -156,7 +156,17 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Choose a kind and input polarities for each change
+# Choose a spare for each change
+# Every kind and input polarity that makes the register's table from the nets
+# at hand is tried, so an XNOR on one inverted net serves as well as an XOR.
+# Of those, the unused spare with the least new wire is taken: the distance
+# to the register's D pin plus, for each input, the distance to the nearest
+# pin of its net.
+proc pin_distance {x y term} {
+  lassign [centre [$term getInst]] pin_x pin_y
+  return [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+}
+
 set edits {}
 set used {}
 foreach change $changes {
@@ -165,13 +175,13 @@ foreach change $changes {
   if {$target eq "NULL"} {
     error "metal ECO: no register $register in the base"
   }
+  set data [$target findITerm D]
   set width [llength $support]
-  set choice {}
+  set best ""
   dict for {kind function} $kinds {
     if {[llength $function] != (1 << $width)} {
       continue
     }
-    # Each input inverted or not: a support signal's true or inverted net
     for {set polarity 0} {$polarity < (1 << $width)} {incr polarity} {
       set nets {}
       for {set bit 0} {$bit < $width} {incr bit} {
@@ -187,66 +197,46 @@ foreach change $changes {
       }
       set match 1
       for {set pattern 0} {$pattern < (1 << $width)} {incr pattern} {
-        set gate_input [expr {$pattern ^ $polarity}]
-        if {[lindex $function $gate_input] != [string index $table $pattern]} {
+        if {[lindex $function [expr {$pattern ^ $polarity}]] != [string index $table $pattern]} {
           set match 0
           break
         }
       }
-      if {$match} {
-        set choice [list $kind $nets]
-        break
+      if {!$match} {
+        continue
       }
-    }
-    if {[llength $choice]} {
-      break
-    }
-  }
-  if {![llength $choice]} {
-    puts $report "no spare kind makes $register (table $table over $support) from the nets at hand"
-    close $report
-    error "metal ECO: no spare kind for $register; no cell was edited"
-  }
-  lassign $choice kind nets
-
-  # Nearest unused spare of that kind to the register and its sources
-  set points [list [centre $target]]
-  foreach name $nets {
-    set driver [[net_of $name] getFirstOutput]
-    if {$driver ne "NULL"} {
-      lappend points [centre [$driver getInst]]
-    }
-  }
-  set sum_x 0
-  set sum_y 0
-  foreach point $points {
-    lassign $point x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set goal_x [expr {$sum_x / [llength $points]}]
-  set goal_y [expr {$sum_y / [llength $points]}]
-  set best ""
-  foreach inst $spares {
-    if {![string match "${kind}_*" [[$inst getMaster] getName]] || $inst in $used || ![spare_unused $inst]} {
-      continue
-    }
-    lassign [centre $inst] x y
-    set distance [expr {abs($x - $goal_x) + abs($y - $goal_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+      foreach inst $spares {
+        if {![string match "${kind}_*" [[$inst getMaster] getName]] || $inst in $used || ![spare_unused $inst]} {
+          continue
+        }
+        lassign [centre $inst] x y
+        set wire [pin_distance $x $y $data]
+        foreach name $nets {
+          set nearest ""
+          foreach term [[net_of $name] getITerms] {
+            set distance [pin_distance $x $y $term]
+            if {$nearest eq "" || $distance < $nearest} {
+              set nearest $distance
+            }
+          }
+          set wire [expr {$wire + $nearest}]
+        }
+        if {$best eq "" || $wire < [lindex $best 0]} {
+          set best [list $wire $inst $kind $nets]
+        }
+      }
     }
   }
   if {$best eq ""} {
-    puts $report "no unused $kind spare left for $register"
+    puts $report "no unused spare makes $register (table $table over $support) from the nets at hand"
     close $report
-    error "metal ECO: no unused $kind spare for $register; no cell was edited"
+    error "metal ECO: no spare for $register; no cell was edited"
   }
-  lappend used $best
-  lappend edits [list $register $best $nets]
-  puts $report [format "%s: %s, inputs %s, spare %s (group %s) %.1f um from the centre of the register and its drivers" \
-    $register $kind [join $nets ", "] [$best getName] [spare_group_name $best] [expr {$best_distance / double($um)}]]
+  lassign $best wire spare kind nets
+  lappend used $spare
+  lappend edits [list $register $spare $nets]
+  puts $report [format "%s: %s, inputs %s, spare %s (group %s), about %.1f um of new wire" \
+    $register $kind [join $nets ", "] [$spare getName] [spare_group_name $spare] [expr {$wire / double($um)}]]
 }
 flush $report
 

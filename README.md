@@ -38,7 +38,7 @@ result below. Nothing is fetched from a registry.
 | command | what it does |
 |---|---|
 | `make bench` | the twelve testbench runs on the RTL in Verilator |
-| `make ci` (`.ci/run`) | the test command: sign-off's lock, design, bench, coverage and mutants checks, the bench's negative run, the flow through global placement, the early sign-off run, and the floorplan check with its spoiled input |
+| `make ci` (`.ci/run`) | the test command: sign-off's lock, design and bench checks on release 1.1 and lock, design, bench, coverage and mutants on release 1.2's patched copy, beside the flow through global placement, the early sign-off run and the floorplan check; then the bench's negative run and the floorplan check with its spoiled input |
 | `make place` | synthesis to placement, one database a stage in `build/flow` |
 | `make final` | clock trees, routing, filler and GDS |
 | `make views` | the ECO stage on the routed database, then the hand-off views in `build/views` |
@@ -46,7 +46,10 @@ result below. Nothing is fetched from a registry.
 | `make checks-negative` | each own check on a spoiled copy of its input, which it must fail |
 | `make views-check`, `make views-check-negative` | the abstract against the die and the pin plan, and every delay table of the FF Liberty view below the SS view's (`flow/checks/lib_corners.py`); the same checks on a spoiled abstract and on an FF view with one SS table, which they must fail |
 | `make top-timing` | a small top that places the block from its LEF and times its ports from its Liberty, at SS for setup and FF for hold |
-| `make signoff` | a clean rebuild to the views, `signoff run signoff/bpu.toml`, then the own checks (`SIGNOFF_ARGS=--record` after a change that moves the recorded figures) |
+| `make signoff` | a clean rebuild of release 1.1 to its views, `signoff run signoff/bpu.toml` and the own checks; beside them, release 1.2's patch, synthesis, metal ECO and views, `signoff run signoff/bpu_rel12.toml` and the own checks on it; the verdicts in `build/signoff/results` (`SIGNOFF_ARGS=--record` after a change that moves the recorded figures) |
+| `make rel12-src`, `make rel12-eco` | release 1.2: the patched copy in `build/rel12/src`, its synthesis, the netlist comparison (`flow/netlist_diff.py`) and the metal ECO (`flow/metal_eco.tcl`) on release 1.1's final database, in `build/rel12/flow` |
+| `make rel12-views`, `make rel12-checks`, `make rel12-views-check`, `make rel12-top-timing` | release 1.2's views in `build/rel12/views`, the own checks, the views check and the test top on them |
+| `make rel12-diff-negative` | the netlist comparison on release 1.1's synthesis with one output inverter made a buffer, which it must fail |
 | `make power-ss`, `make drop-map` | sign-off's power and drop at SS (`signoff/bpu_power_ss.toml`), and a picture of the static drop of the last sign-off run |
 | `make port-slack` | the block's worst port slack per port group in the last sign-off run's timing (`flow/port_slack.py`), for the integration notes |
 
