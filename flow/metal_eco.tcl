@@ -241,6 +241,7 @@ foreach change $changes {
 flush $report
 
 # Edits
+set spaced [dict create]
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock M6-M7
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
 global_route -start_incremental
@@ -262,11 +263,22 @@ foreach edit $edits {
   $tie setDoNotTouch 0
 
   # Cut the tie net and wire the spare's inputs
+  lassign [centre $spare] spare_x spare_y
   foreach term $inputs name $nets {
-    $term disconnect
     set net [net_of $name]
+    set nearest ""
+    foreach other [$net getITerms] {
+      set distance [pin_distance $spare_x $spare_y $other]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $::env(METAL_NDR_MIN_UM) * $um} {
+      dict set spaced [$net getName] $net
+    }
+    $term disconnect
     $term connect $net
-    dict set touched $name $net
+    dict set touched [$net getName] $net
   }
   dict set touched [$tie getName] $tie
 
@@ -283,6 +295,21 @@ foreach edit $edits {
   dict set touched [$output getName] $output
   puts $report "  $register/D: from [$old getName] to [$output getName]; [$spare getName] inputs on $nets; tie net [$tie getName] cut"
   incr index
+}
+
+# Long input legs
+# A support register can sit far from every spare group, and its own flop
+# then drives the new leg: request_addr[16]'s SDFHx1 drove 113 um down the
+# SRAM channel to band1 and read 323.7 ps of slew at the spare's pin in
+# sign-off, over the 320 ps limit. Legs over METAL_NDR_MIN_UM are routed at
+# METAL_NDR_SPACING times the layer spacing, to cut their coupling.
+if {[dict size $spaced]} {
+  create_ndr -name eco_spaced -spacing $::env(METAL_NDR_SPACING)
+  set rule [$block findNonDefaultRule eco_spaced]
+  dict for {name net} $spaced {
+    $net setNonDefaultRule $rule
+    puts $report "  net $name: new leg over $::env(METAL_NDR_MIN_UM) um, routed at [string trimleft $::env(METAL_NDR_SPACING) *] times the layer spacing"
+  }
 }
 
 # Only the touched nets lose their wires

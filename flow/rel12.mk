@@ -45,6 +45,9 @@ endif
 # The timing ECO's route and finish scripts run unchanged with FLOW_DIR
 # pointed at release 1.2's flow folder, so release 1.1's files stay as built.
 REL12_LIBS := $(SLOW_LIBS) $(MACRO_LIB)
+METAL_NDR_MIN_UM  := 50
+METAL_NDR_SPACING := *2
+export METAL_NDR_MIN_UM METAL_NDR_SPACING
 REL12_ENV  := env FLOW_DIR=$(REL12_FLOW) LOG_DIR=$(REL12_FLOW)/logs METAL_BASE=$(FLOW_DIR)/$(FINAL).odb \
   METAL_BASE_SPEF=$(FLOW_DIR)/7_eco_after.spef
 
@@ -55,7 +58,7 @@ rel12-eco: $(REL12_FLOW)/7_eco.odb
 ifneq ($(FLOW_DIR),$(REL12_FLOW))
 $(REL12_FLOW)/7_eco.md5: $(REL12_FLOW)/1_synth.v $(FLOW_DIR)/$(FINAL).odb FORCE
 	$(call stamp,$(REL12_FLOW)/1_synth.v $(addprefix $(FLOW_DIR)/$(FINAL),.odb .v) $(FLOW_DIR)/7_eco_after.spef \
-	  flow/netlist_diff.py flow/metal_eco.tcl flow/eco.tcl flow/eco_route.sh flow/finish.tcl $(SDC_FILES) $(SETRC_TCL) $(KIT_SETRC_TCL),$(SIGNAL_LAYERS) $(DROUTE_END_ITER) $(FILL_CELLS) $(ECO_MAX_SLEW))
+	  flow/netlist_diff.py flow/metal_eco.tcl flow/eco.tcl flow/eco_route.sh flow/finish.tcl $(SDC_FILES) $(SETRC_TCL) $(KIT_SETRC_TCL),$(SIGNAL_LAYERS) $(DROUTE_END_ITER) $(FILL_CELLS) $(ECO_MAX_SLEW) $(METAL_NDR_MIN_UM) $(METAL_NDR_SPACING))
 
 $(addprefix $(REL12_FLOW)/7_eco,.odb .def .v .gds): LOG_DIR := $(REL12_FLOW)/logs
 $(addprefix $(REL12_FLOW)/7_eco,.odb .def .v .gds) &: $(REL12_FLOW)/7_eco.md5 | $(KIT_LIBS)
