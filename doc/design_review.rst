@@ -11,7 +11,7 @@ made: every closure run from clean-3 on holds the spares and passes
 sign-off, its ECO stage adds and routes cells on the routed database, and
 the clock check reads that run's sign-off parasitics (clean-5 for release
 1.1). The plan of release 1.2, a metal-only ECO, was reviewed in the same
-way (E1 to E5, below), and its run added E6 and E7.
+way (E1 to E5, below), and its runs added E6 to E9.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +253,7 @@ worked the plan through the released design by reading. The change itself
 held: ``block_addr_low`` feeds only the index-stage copies, the
 checkpoint's stored bits and the redirect's path bits, no metadata carries
 address bits, and ``request_addr[17:16]`` is valid whenever the stage-2
-clock gate opens. E6 and E7 came up in the run itself.
+clock gate opens. E6 to E9 came up in the runs themselves.
 
 .. list-table::
    :header-rows: 1
@@ -339,4 +339,24 @@ clock gate opens. E6 and E7 came up in the run itself.
        of the two inverted nets equals the XOR of the true values, so
        each bit takes an ``XOR2x2`` on both registers' QN nets.
      - the netlist comparison and ECO report (runs/rel12.rst)
+   * - E8
+     - The first choice took the spare nearest to the centroid of the
+       register and its drivers, XOR2 kinds first, and sent bit 1 to the
+       index group, 75.5 um off, although band1's XNOR2 was nearer. The
+       ECO's extraction read 13 pins over 300 ps of slew.
+     - moderate
+     - Every kind and input polarity that makes the table is tried, and
+       the unused spare with the least new wire is taken.
+     - eco12-b: both bits on band1, 4 pins over 300 ps (runs/rel12.rst)
+   * - E9
+     - ``request_addr[16]`` and ``[17]`` sit in the SRAM channel by the
+       north pins, and every spare group lies in the logic band, so the
+       new leg of ``_11120_`` ran 113 um from an SDFHx1's QN. Sign-off read
+       323.7 ps of slew at ``spare_band1_0_xor2x2/B``, over 320 ps, and
+       no spare lies near enough to serve as a repeater.
+     - moderate
+     - Input legs over 50 um are routed at twice the layer spacing. A
+       spare set by the request registers would let a buffer drive such a
+       leg.
+     - clean-7, the clean run with the spaced legs (runs/rel12.rst)
 

@@ -75,10 +75,15 @@ Views
      - each chain's flops in order from ``scan_in`` to ``scan_out``, with
        the inversion at each flop's QN (every stage inverts)
 
-The views are written under ``build/`` and are not committed.
-``make signoff`` rebuilds the block from a clean checkout to GDS, makes the
-views and runs the sign-off command and the project's own checks. It takes
-hours.
+The views are written under ``build/`` and are not committed. Release
+1.2's views come from the same rules run on its own flow folder
+(``make rel12-views``, into ``build/rel12/views``), with the same names.
+They differ from release 1.1's only in the netlist, the parasitics and
+the GDS: the pins, the abstract, the SDC and the scan chain order are
+the same, since no cell moved. ``make signoff`` rebuilds release 1.1 from
+a clean checkout to GDS, makes its views and runs the sign-off command and
+the project's own checks, and does the same for release 1.2 on top of it.
+It takes hours.
 
 The kit has no layout for ``fakeram_256x128``, so the GDS holds each SRAM
 as an empty cell of that name, and the real SRAM layout must be merged in
@@ -437,12 +442,39 @@ each of ``XOR2x2``, ``XNOR2x2``, ``AO22x2``, ``AOI22x1``, ``NAND2x2``,
 ``NOR2x2``, ``INVx2`` and ``BUFx4`` (SLVT). Two sets sit beside the index
 registers and two beside the global history, where the history loop runs,
 and one set in each of four groups along the middle of the logic band.
-Their names are ``spare_GROUP_SET_KIND`` with ``_tie`` for the tie cell. A
-metal ECO cuts a spare's tie net, wires the spare in on M2 to M7, destroys
-the wires of the touched nets alone and routes them again, as the flow's
-ECO stage does, so the base layers and every other wire stay as they are.
+Their names are ``spare_GROUP_SET_KIND`` with ``_tie`` for the tie cell.
 The 53 ps of setup slack that the specification keeps on the history loop
 is there for such an ECO.
+
+Release 1.2 is the first metal ECO made on the block (runs/rel12.rst). Its
+change, address bits 23:22 in the path bits, took two spares of group
+``band1``: ``spare_band1_0_xor2x2`` on ``block_addr_low[0]`` and
+``spare_band1_0_xnor2x2`` on ``block_addr_low[1]``. The ECO cleared the
+do-not-touch mark on those two gates and their tie nets, moved their inputs
+off the tie nets, which now hold only their tie cell's output, wired them
+between the request registers and the two ``block_addr_low`` registers, and
+routed the touched nets alone. It added, removed, moved or resized no cell,
+and the base layers, pins and M8 and M9 stayed as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - spares left after release 1.2
+   * - ``index``, ``history``
+     - 16 each, two of every kind
+   * - ``band0``, ``band2``, ``band3``
+     - 8 each, one of every kind
+   * - ``band1``
+     - 6, no ``XOR2x2`` and no ``XNOR2x2``
+
+Every spare group lies in the logic band. A source register in an SRAM
+channel, as ``request_addr[16]`` and ``[17]`` by the north pins, then
+drives a leg of about 100 um from its own x1 flop, and on release 1.2 that
+leg first read 323.7 ps of slew, over the 320 ps limit. The ECO routes
+such legs at twice the layer spacing. A later ECO on registers in the
+channels should expect the same, and a spare set by the request registers
+(a ``BUFx4`` at least) would let such a leg be driven by a buffer.
 
 
 What the views leave out

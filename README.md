@@ -107,6 +107,21 @@ rest on its typical-only Liberty and are estimates.
 Release 1.0 (clean-3) differed in the ECO only: setup +92.6 ps at SS,
 hold +1.6 ps at FF, 35 cells in its ECO.
 
+## Release 1.2
+
+Release 1.2 adds address bits 23:22 to the path bits as a metal-only ECO
+on release 1.1's routed database (the bpu interface and the bpu design
+specification, Release 1.2): two spare gates of group band1 are wired in,
+and no cell is added, removed, moved or resized. Its patch is in
+`eco/rel12/`, its ECO in `flow/metal_eco.tcl` and `flow/rel12.mk`, and
+its sign-off configuration is `signoff/bpu_rel12.toml`. The record is
+[release 1.2](runs/rel12.rst). The second ECO attempt (eco12-b) passed
+every sign-off check but one pin's slew, 323.7 ps against 320 ps at the
+end of a 113 um leg from `request_addr[16]`; the third, with such legs
+routed at twice the layer spacing, is the clean run clean-7, which was
+still running when this was written. Until it passes, release 1.1 is the
+release.
+
 ## Status
 
 The block is signed off: one `make signoff` from an empty build folder
@@ -142,9 +157,6 @@ Open:
 - The scaled wire values make the estimates before routing pessimistic
   for setup (global route +54.9 ps, extracted +95.2 ps on clean-3,
   clean-4 and clean-5) and optimistic for hold (+15.0 against -0.0 ps at FF).
-- The locked limits file says cells = 100000 is "the ceiling at twice"
-  the planned ~50,000, while the sign-off command reads cells as the
-  planned size; it is left as it is.
 - The Liberty models carry no OCV derate and give the block's port
   timing from the clock at its registers: the placed test top reads 34 to
   70 ps more setup slack and 15 to 53 ps more hold slack than the block's
