@@ -78,9 +78,11 @@ Views
 The views are written under ``build/`` and are not committed. Release
 1.2's views come from the same rules run on its own flow folder
 (``make rel12-views``, into ``build/rel12/views``), with the same names.
-They differ from release 1.1's only in the netlist, the parasitics and
-the GDS: the pins, the abstract, the SDC and the scan chain order are
-the same, since no cell moved. ``make signoff`` rebuilds release 1.1 from
+The abstract, the SDC and the scan chain order are the same as release
+1.1's, since no cell or pin moved. The netlist, the parasitics and the
+GDS carry the ECO, and the Liberty values move by at most 0.72 ps at SS
+and 0.46 ps at FF, because the router also moved wires beside the
+touched nets, clock wires among them (clean-7). ``make signoff`` rebuilds release 1.1 from
 a clean checkout to GDS, makes its views and runs the sign-off command and
 the project's own checks, and does the same for release 1.2 on top of it.
 It takes hours.
