@@ -42,6 +42,8 @@ $(REL12_FLOW)/1_synth.v: $(REL12_SRC)/design.json FORCE
 endif
 
 # Metal ECO on release 1.1's final database
+# The recipe clears the stage files of an earlier ECO but keeps its stamp,
+# 7_eco.md5: without it the next make would stamp again and redo the ECO.
 # The timing ECO's route and finish scripts run unchanged with FLOW_DIR
 # pointed at release 1.2's flow folder, so release 1.1's files stay as built.
 REL12_LIBS := $(SLOW_LIBS) $(MACRO_LIB)
@@ -63,7 +65,7 @@ $(REL12_FLOW)/7_eco.md5: $(REL12_FLOW)/1_synth.v $(FLOW_DIR)/$(FINAL).odb FORCE
 $(addprefix $(REL12_FLOW)/7_eco,.odb .def .v .gds): LOG_DIR := $(REL12_FLOW)/logs
 $(addprefix $(REL12_FLOW)/7_eco,.odb .def .v .gds) &: $(REL12_FLOW)/7_eco.md5 | $(KIT_LIBS)
 	@mkdir -p $(REL12_FLOW)/logs
-	@rm -f $(REL12_FLOW)/7_*
+	@find $(REL12_FLOW) -maxdepth 1 -name '7_*' ! -name 7_eco.md5 -delete
 	$(call run_tool,12_0_netlist_diff,$(PYTHON) flow/netlist_diff.py $(REL12_FLOW)/metal_eco_plan.txt \
 	  $(REL12_FLOW)/netlist_diff.rpt $(FLOW_DIR)/$(FINAL).v $(REL12_FLOW)/1_synth.v $(REL12_LIBS))
 	@cat $(REL12_FLOW)/netlist_diff.rpt
