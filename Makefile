@@ -17,14 +17,14 @@ include flow/rel12.mk
 # Landing checks
 # The RTL checks of the sign-off tool on release 1.1 and on release 1.2's
 # patched copy, beside the flow through global placement with its floorplan
-# and constraint checks, then the negative runs of the bench and the
-# floorplan check.
+# and constraint checks, then the negative runs of the bench, the
+# floorplan check and make signoff's verdict step.
 CI_CHECKS       := lock,design,bench
 CI_REL12_CHECKS := lock,design,bench,coverage,mutants
 
 ci:
 	$(MAKE) -j 2 ci-rtl ci-flow
-	$(MAKE) bench-negative check-floorplan-negative
+	$(MAKE) bench-negative check-floorplan-negative signoff-verdict-negative
 
 define signoff_partial
 	@mkdir -p build/signoff

@@ -167,10 +167,39 @@ SIGNOFF_RESULTS := build/signoff/results
 signoff:
 	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(REL12_DIR) $(SIGNOFF_RESULTS)
 	-$(MAKE) -j 2 -k signoff-base signoff-rel12
+	@$(MAKE) --no-print-directory signoff-verdict
+
+# The verdict of make signoff: each configuration's last line must be its
+# SIGNOFF PASS (the line goes on with the counts) and each branch's own
+# checks must pass; a missing or empty result fails.
+.PHONY: signoff-verdict signoff-verdict-negative
+signoff-verdict:
 	@cat $(SIGNOFF_RESULTS)/*.txt 2>/dev/null || true
-	@for result in bpu bpu_checks bpu_rel12 bpu_rel12_checks; do \
-	  grep -q ': PASS$$\|: SIGNOFF PASS$$' $(SIGNOFF_RESULTS)/$$result.txt 2>/dev/null || { echo "make signoff: $$result did not pass"; exit 1; }; \
-	done
+	@for name in bpu bpu_rel12; do \
+	  grep -q "^$$name: SIGNOFF PASS $$name: " $(SIGNOFF_RESULTS)/$$name.txt 2>/dev/null || { echo "make signoff: $$name did not pass sign-off"; exit 1; }; \
+	  grep -qx "$$name own checks: PASS" $(SIGNOFF_RESULTS)/$${name}_checks.txt 2>/dev/null || { echo "make signoff: $$name own checks did not pass"; exit 1; }; \
+	done; echo "make signoff: bpu and bpu_rel12 SIGNOFF PASS, own checks PASS"
+
+# The verdict step on a set of passing results, which it must pass, and on
+# copies with one verdict spoiled each time, which it must fail
+VERDICT_NEGATIVE = $(NEGATIVE_DIR)/verdict
+signoff-verdict-negative:
+	@for spoil in none bpu_rel12:SIGNOFF_FAIL bpu_checks:FAIL bpu:missing; do \
+	  dir=$(VERDICT_NEGATIVE)/$${spoil%%:*}; rm -rf $$dir; mkdir -p $$dir; \
+	  echo 'bpu: SIGNOFF PASS bpu: 28 passed' > $$dir/bpu.txt; \
+	  echo 'bpu own checks: PASS' > $$dir/bpu_checks.txt; \
+	  echo 'bpu_rel12: SIGNOFF PASS bpu_rel12: 29 passed' > $$dir/bpu_rel12.txt; \
+	  echo 'bpu_rel12 own checks: PASS' > $$dir/bpu_rel12_checks.txt; \
+	  case $$spoil in \
+	    *SIGNOFF_FAIL) echo 'bpu_rel12: SIGNOFF FAIL bpu_rel12: 28 passed, 1 failed: electrical' > $$dir/bpu_rel12.txt ;; \
+	    *:FAIL) echo 'bpu own checks: FAIL' > $$dir/bpu_checks.txt ;; \
+	    *missing) rm $$dir/bpu.txt ;; \
+	  esac; \
+	  if $(MAKE) --no-print-directory SIGNOFF_RESULTS=$$dir signoff-verdict > $$dir.log 2>&1; then status=pass; else status=fail; fi; \
+	  echo "$$spoil: $$status: $$(grep "^make signoff:" $$dir.log)"; \
+	  if [ $$spoil = none ] && [ $$status = fail ]; then echo "signoff-verdict-negative: FAIL the unspoiled results failed"; exit 1; fi; \
+	  if [ $$spoil != none ] && [ $$status = pass ]; then echo "signoff-verdict-negative: FAIL the verdict passed with $$spoil"; exit 1; fi; \
+	done; echo "signoff-verdict-negative: PASS the verdict passed the unspoiled results and failed every spoiled copy"
 
 define signoff_branch
 	@mkdir -p $(SIGNOFF_RESULTS)
