@@ -11,7 +11,7 @@ made: every closure run from clean-3 on holds the spares and passes
 sign-off, its ECO stage adds and routes cells on the routed database, and
 the clock check reads that run's sign-off parasitics (clean-5 for release
 1.1). The plan of release 1.2, a metal-only ECO, was reviewed in the same
-way (E1 to E5, below), and its runs added E6 to E9.
+way (E1 to E5, below), and its runs added E6 to E10.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +253,7 @@ worked the plan through the released design by reading. The change itself
 held: ``block_addr_low`` feeds only the index-stage copies, the
 checkpoint's stored bits and the redirect's path bits, no metadata carries
 address bits, and ``request_addr[17:16]`` is valid whenever the stage-2
-clock gate opens. E6 to E9 came up in the runs themselves.
+clock gate opens. E6 to E10 came up in the runs themselves.
 
 .. list-table::
    :header-rows: 1
@@ -358,5 +358,16 @@ clock gate opens. E6 to E9 came up in the runs themselves.
      - Input legs over 50 um are routed at twice the layer spacing. A
        spare set by the request registers would let a buffer drive such a
        leg.
-     - clean-7, the clean run with the spaced legs (runs/rel12.rst)
+     - clean-8: no pin over 300 ps on the ECO's extraction, and sign-off's
+       worst slew is release 1.1's, 276.2 ps at another pin (runs/rel12.rst)
+   * - E10
+     - The release 1.2 ECO recipe cleared its stage files with
+       ``rm -f build/rel12/flow/7_*``, which also removed its own stamp.
+       The make that built the ECO did not notice; the own checks, run by
+       a make of their own, found the stamp missing and redid the
+       comparison, the edit and the route before checking.
+     - minor
+     - The recipe removes every ``7_*`` file but ``7_eco.md5``.
+     - clean-8 showed it; clean-9, the clean run with the fix, whose own
+       checks step must run the checks alone (runs/rel12.rst)
 

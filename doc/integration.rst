@@ -82,7 +82,8 @@ The abstract, the SDC and the scan chain order are the same as release
 1.1's, since no cell or pin moved. The netlist, the parasitics and the
 GDS carry the ECO, and the Liberty values move by at most 0.72 ps at SS
 and 0.46 ps at FF, because the router also moved wires beside the
-touched nets, clock wires among them (clean-7). ``make signoff`` rebuilds release 1.1 from
+touched nets, clock wires among them (clean-7 and clean-8 alike).
+``make signoff`` rebuilds release 1.1 from
 a clean checkout to GDS, makes its views and runs the sign-off command and
 the project's own checks, and does the same for release 1.2 on top of it.
 It takes hours.
@@ -239,6 +240,9 @@ block at its mean register arrival. The worst hold port group of release
 1.1, ``req_*`` at +16.6 ps at FF, has the least room: the chip must not
 let an input change before the clock reaches the block's port registers
 (the minimum delay of 0).
+
+Release 1.2 leaves this table as it is: on its views and its sign-off
+timing (clean-8) every figure is within 0.1 ps of release 1.1's.
 
 The scan flops check ``scan_in`` whatever ``scan_en`` is, so the
 functional mode times the scan ports too, at half of their chain's clock
@@ -456,7 +460,16 @@ do-not-touch mark on those two gates and their tie nets, moved their inputs
 off the tie nets, which now hold only their tie cell's output, wired them
 between the request registers and the two ``block_addr_low`` registers, and
 routed the touched nets alone. It added, removed, moved or resized no cell,
-and the base layers, pins and M8 and M9 stayed as they were.
+and the base layers, pins and M8 and M9 stayed as they were (sign-off's
+frozen check in clean-8).
+
+In clean-8 the ECO took 15 s for the netlist comparison, 79 s for the
+edit, 1,760 s for the route of the nine touched nets (one try, clean after
+four router rounds, 1,654 s in the router) and 116 s for its report,
+filler and GDS; the earlier machine took 2,676 s for the same route in
+clean-7. The router also moved wires beside the touched nets: sign-off
+counts 15 nets rerouted. The block's worst slack did not move: setup
++71.2 ps at SS and hold +9.9 ps at FF, as in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -472,9 +485,11 @@ and the base layers, pins and M8 and M9 stayed as they were.
 
 Every spare group lies in the logic band. A source register in an SRAM
 channel, as ``request_addr[16]`` and ``[17]`` by the north pins, then
-drives a leg of about 100 um from its own x1 flop, and on release 1.2 that
-leg first read 323.7 ps of slew, over the 320 ps limit. The ECO routes
-such legs at twice the layer spacing. A later ECO on registers in the
+drives a leg of about 100 um from its own x1 flop, and in release 1.2's
+second attempt (eco12-b) that leg read 323.7 ps of slew in sign-off, over
+the 320 ps limit. The ECO now routes input legs over 50 um at twice the
+layer spacing, and in clean-8 no pin of the touched nets read over 300 ps
+on the ECO's extraction. A later ECO on registers in the
 channels should expect the same, and a spare set by the request registers
 (a ``BUFx4`` at least) would let such a leg be driven by a buffer.
 

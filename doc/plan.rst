@@ -802,9 +802,12 @@ and every register's next state, every output and every SRAM and clock
 gate input is compared. Registers whose next state differs get their
 support and truth table from the new netlist, and the released netlist
 gives the nets that carry each support signal, true or inverted. The ECO
-(``flow/metal_eco.tcl``) then picks for each register the spare kind and
-input polarities that make its table from those nets, and takes the
-nearest unused spare of that kind. It clears the do-not-touch mark on
+(``flow/metal_eco.tcl``) then tries for each register every spare kind
+and input polarity that makes its table from those nets, and takes the
+unused spare that needs the least new wire (the scan flops give only QN,
+so an XNOR on one inverted net may serve where an XOR was planned). An
+input leg over 50 um gets a non-default rule of twice the layer spacing,
+against the coupling that a long leg from an x1 flop picks up. It clears the do-not-touch mark on
 that spare and its tie net, moves the spare's inputs off the tie net,
 wires the spare between the support nets and the register's ``D``, and
 destroys the wires of the touched nets alone before an incremental

@@ -200,6 +200,46 @@ Runs before detailed routing use estimated wire parasitics.
      - 0
      - 7,666.4
 
+   * - eco12-a
+     - release 1.2's metal ECO at 24436d3 on release 1.1's database,
+       spares by centroid; 13 pins over the ECO's 300 ps slew target;
+       not signed off
+     -
+     -
+     -
+     -
+     - 0
+     - 7,666.4
+   * - eco12-b
+     - release 1.2's metal ECO at f590bf6, spares by least new wire;
+       SIGNOFF FAIL on one pin's slew (323.7 ps at SS)
+     - +71.2
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 7,666.4
+   * - clean-7
+     - ``make signoff`` at aca8ea8 from an empty build folder; release
+       1.1 SIGNOFF PASS as clean-5; release 1.2's ECO and views made, its
+       sign-off cut by the machine's stop
+     - +71.2
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 7,666.4
+   * - clean-8
+     - ``make signoff`` at 2c39447 from an empty build folder; release
+       1.1 SIGNOFF PASS as clean-5; release 1.2 SIGNOFF PASS (release run
+       at 1372048)
+     - +71.2
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 7,666.4
+
 Cell areas leave out taps and the SRAMs (12,640.3 um2). The TNS column is
 in ps. From route-0355 on, timing is sign-off's, on its own extraction, and
 the DRC column counts the router's violations and the area is sign-off's cell area.
@@ -218,7 +258,8 @@ Records
 - `Closure run clean-3 <clean3.rst>`__
 - `Closure run clean-4 and the release 1.1 build <clean4.rst>`__
 - `Closure run clean-5 <clean5.rst>`__
-- `Releases 1.0 and 1.1 <release.rst>`__
+- `Releases 1.0 to 1.2 <release.rst>`__
+- `Release 1.2: ECO runs eco12-a and eco12-b, clean runs clean-7 to clean-9 <rel12.rst>`__
 
 RTL freeze
 ----------
@@ -228,6 +269,12 @@ failing test calls for a change: placed, clock-tree and global-route
 timing are met with margin at SS, the history loop has 176.2 ps of slack
 (limit 53), and the bench, coverage and mutants pass. A later RTL change
 needs a reason from a report, a review or a failing test, written here.
+
+Release 1.2's change of function (the path bits take address bits 23:22;
+the bpu interface, Release 1.2) is the reason for the one RTL change
+since the freeze. It is not made in ``rtl/``, which stays release 1.1's so
+that make rebuilds that database: it is a patch in ``eco/rel12/`` that
+make applies to a copy (the bpu design specification, Release 1.2).
 
 The outline that 54% utilization gives for the frozen netlist, counting
 its 6,161.8 um2 of standard cells as placed and the nine SRAMs of 1,404.48

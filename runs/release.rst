@@ -1,5 +1,45 @@
-Releases 1.0 and 1.1
-====================
+Releases 1.0 to 1.2
+===================
+
+Release 1.2
+-----------
+
+Release 1.2 of ``bpu`` is release 1.1's routed database with the
+path-bits change made in metal alone: two spare gates of group band1
+rewired, no cell added, removed, moved or resized (`Release 1.2 <rel12.rst>`__).
+It comes from run clean-8 and was judged with ``signoff/bpu_rel12.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - commit
+     - run time
+     - verdict
+   * - ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone with an
+       empty build folder, eight threads (run clean-8): release 1.1 again,
+       then release 1.2's patch, metal ECO, views, sign-off and own checks
+     - 2c39447
+     - 11:16:49 to 14:18:34 UTC
+     - release 1.1 SIGNOFF PASS, 28 passed, own checks pass; release 1.2
+       SIGNOFF PASS, 29 passed, own checks pass; the make itself ended in
+       error at its verdict step (fixed in 1372048)
+   * - ``signoff run signoff/bpu_rel12.toml --release`` on clean-8's build
+     - 1372048
+     - 1,263 s
+     - SIGNOFF PASS, 30 passed, ``record`` 19 of 19; pending list empty
+
+The release run's verdict::
+
+   PASS  frozen       9 of 9 items passed
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   figures: bench_latency_cycles=7 bench_blocks_per_kcycle=1000 bench_blocks_per_kcycle_training=800 bench_cycles=3194 synth_cells=39099 die_area_um2=36785 core_area_um2=34784 cell_area_um2=7666.4 wire_length_um=4.9466e+05 power_mw=68.538 period_ns=1.0666 setup_slack_ns=0.071218 hold_slack_ns=0.009922 timed_endpoints=47370 exceptions=11 excepted_endpoints=392 max_delays_ns=1
+   SIGNOFF PASS bpu_rel12: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The views of release 1.2 are those of ``make rel12-views`` on the clean-8
+build, in ``build/rel12/views`` (same names as release 1.1's); the views
+check and the test top pass on them.
 
 Release 1.1
 -----------
