@@ -368,6 +368,6 @@ clock gate opens. E6 to E10 came up in the runs themselves.
        comparison, the edit and the route before checking.
      - minor
      - The recipe removes every ``7_*`` file but ``7_eco.md5``.
-     - clean-8 showed it; clean-9, the clean run with the fix, whose own
-       checks step must run the checks alone (runs/rel12.rst)
+     - clean-8 showed it; in clean-9, the clean run with the fix, the own
+       checks of release 1.2 ran alone (runs/rel12.rst)
 

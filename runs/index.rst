@@ -239,6 +239,16 @@ Runs before detailed routing use estimated wire parasitics.
      - 0
      - 0
      - 7,666.4
+   * - clean-9
+     - ``make signoff`` at 85977f3 from an empty build folder; both
+       releases SIGNOFF PASS with clean-8's figures; release 1.2's own
+       checks without redoing its ECO
+     - +71.2
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 7,666.4
 
 Cell areas leave out taps and the SRAMs (12,640.3 um2). The TNS column is
 in ps. From route-0355 on, timing is sign-off's, on its own extraction, and

@@ -455,11 +455,34 @@ Clean run clean-9
 
 Clean-9 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of
 85977f3, which keeps the ECO's stamp, with an empty build folder, at the
-pinned eight threads, started at 13:50:49 UTC on 2026-12-21. It carries
-the old verdict step, so its make is expected to end in error as
-clean-8's did; what it shows is whether the own checks of release 1.2
-run without redoing the ECO. It was running when this record was
-committed.
+pinned eight threads, started at 13:50:49 UTC on 2026-12-21. It ran
+beside clean-8's release run and CI, so its times are longer than
+clean-8's.
+
+- Stage times (s), release 1.1: synthesis 83, floorplan 14, grid 64,
+  scan 2, global placement 282, placement 144, tree 102, repair 99,
+  global route 340, detailed route 3,054 (the same seven rounds), final
+  32, ECO extraction 77, ECO 136, ECO route 1,498 (router 1,387), finish
+  26, views 74, 42 and 43, sign-off 1,253, own checks 294. Release 1.2:
+  synthesis 87, netlist comparison 16, edit 80, route 1,688 (router
+  1,579; 147, 7, 7, 0), report 72, finish 21, views 103, 50 and 49,
+  sign-off 1,049, own checks 325.
+- Verdicts: ``bpu: SIGNOFF PASS bpu: 28 passed``, ``bpu own checks:
+  PASS``, ``bpu_rel12: SIGNOFF PASS bpu_rel12: 29 passed``, ``bpu_rel12
+  own checks: PASS``. Both figures lines equal clean-8's, the own check
+  lines of each branch equal clean-8's, the release 1.2 ECO report equals
+  clean-8's but for run times, and ``--record`` left ``runs/signoff.csv``
+  as committed.
+- The own checks of release 1.2 ran alone, in 325 s, with no stage of the
+  ECO redone: the stamp fix holds.
+- The make ended as clean-8's did, with ``make signoff: bpu did not
+  pass``, since 85977f3 carries the old verdict step. ``make
+  signoff-verdict`` of 1372048 on clean-9's results printed ``make
+  signoff: bpu and bpu_rel12 SIGNOFF PASS, own checks PASS``.
+
+So no single ``make signoff`` has yet run with both fixes and ended
+without error; each of its steps has run on the same inputs in clean-8
+and clean-9.
 
 CI
 --
@@ -471,3 +494,6 @@ release 1.2's copy (SIGNOFF PARTIAL, 3 and 5 passed), the flow through
 global placement (308 s) with its early run and floorplan check, then the
 negative runs. The two sign-off calls ran beside the flow's synthesis and
 global placement (review E3); the whole took 552 s of the 20-minute aim.
+``.ci/run`` on a fresh clone of 5cc2269, which adds the verdict step's
+negative run, passed in 716 s with an empty HOME (run ci-14), beside
+clean-9's layout stages (its global placement took 373 s).

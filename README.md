@@ -163,8 +163,10 @@ release 1.2's patched copy, synthesis, netlist comparison, metal ECO,
 views, sign-off with `--record` and own checks); on its build at
 1372048, the release 1.2 views check, the test top and the port slack on
 its views, the layout picture and the release run; CI (`.ci/run` on a
-fresh clone of 2c39447 with an empty HOME, 552 s); and clean-9, a `make signoff` on a fresh clone of 85977f3, which was
-running when this was committed. Not
+fresh clone of 2c39447 with an empty HOME, 552 s, and of 5cc2269, with
+the verdict step's negative run, 716 s); and clean-9, a `make signoff` on a fresh clone of 85977f3 (both
+verdicts SIGNOFF PASS and both own checks passing again, the same
+figures, and release 1.2's own checks run without redoing its ECO). Not
 run on release 1.2: the SS power run and the drop map, and the negative
 runs of the own checks and of the views check (their scripts are release
 1.1's and were run on its build).
@@ -204,7 +206,9 @@ Open:
   fixes to its make rules: clean-8 (2c39447) redid the metal ECO in its
   own-checks step, because the ECO recipe deleted its own stamp (fixed in
   85977f3), and ended in error at its verdict step, which missed the
-  sign-off command's PASS line (fixed in 1372048). Clean-9 (85977f3) carries the first fix only.
+  sign-off command's PASS line (fixed in 1372048). Clean-9 (85977f3) carries the first fix only: its
+  own checks ran alone, and it too ended in error at the old verdict
+  step, which `make signoff-verdict` of 1372048 passes on its results.
 - Release 1.2's own checks in clean-8 judged the redone database, whose
   ECO report equals the first's, with the parasitics of the sign-off run
   on the first; its views check, test top and release run read the redone
