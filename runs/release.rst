@@ -199,8 +199,7 @@ signoff`` uses (``power-ss`` and ``drop-map`` in ``flow/views.mk``, with
 (``git diff --stat ff6c7d5 ad31dda``). No input of synthesis, layout, the ECO or
 the views changed, so the release run judged exactly what ``make
 signoff`` had built at ff6c7d5. A second ``make signoff`` on a fresh
-clone of ad31dda was not run: it takes three hours, and the session had
-not that much left.
+clone of ad31dda was not run (it takes three hours).
 
 The release run's summary::
 
