@@ -71,7 +71,8 @@ def address_fields(addr, num_features):
     base ^= (block >> 40) & 0x3
     hashes = [rotate_left_8(base, f % 8) ^ f for f in range(num_features)]
     lrow = (block & 0xFF) ^ ((block >> 8) & 0xFF)
-    return hashes, lrow, block & 0x3
+    low_addr = (block ^ (block >> 16)) & 0x3
+    return hashes, lrow, low_addr
 
 
 def path_bits(pos, low_addr):

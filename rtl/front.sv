@@ -211,7 +211,7 @@ module front (
     block_row <= request_row;
     block_base <= request_base;
     block_mask <= request_mask;
-    block_addr_low <= request_addr[1:0];
+    block_addr_low <= request_addr[1:0] ^ request_addr[17:16];
   end
 
 endmodule

@@ -1,4 +1,5 @@
-// Self-checking testbench of bpu, replaying the runs in tests/cases
+// Self-checking testbench of bpu, replaying the runs in tests/cases or in the
+// folder that +cases names
 module bpu_tb;
 
   localparam int CSR_PERIOD_PS = 4000;
@@ -72,6 +73,7 @@ module bpu_tb;
 
   // Run selection and clocks
   string test_name;
+  string cases_dir;
   real   period_ns;
   int    core_period_ps;
   int    core_total;
@@ -86,6 +88,8 @@ module bpu_tb;
   function automatic void read_settings();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases/";
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 1.0666;
     core_period_ps = 2 * $rtoi(period_ns * 500.0 + 0.5);
@@ -240,9 +244,9 @@ module bpu_tb;
     for (int i = 0; i < LATENCY_FIFO; i++)
       latency_fifo[i] = 0;
 
-    core_file = $fopen({"tests/cases/", test_name, ".core"}, "r");
+    core_file = $fopen({cases_dir, test_name, ".core"}, "r");
     if (core_file == 0) begin
-      $display("BENCH FAIL run %s: no file tests/cases/%s.core", test_name, test_name);
+      $display("BENCH FAIL run %s: no file %s%s.core", test_name, cases_dir, test_name);
       $finish;
     end
     void'($fgets(header, core_file));
@@ -384,9 +388,9 @@ module bpu_tb;
     csr_rst_history = '0;
     csr_ack_last = 1'b0;
 
-    csr_file = $fopen({"tests/cases/", test_name, ".csr"}, "r");
+    csr_file = $fopen({cases_dir, test_name, ".csr"}, "r");
     if (csr_file == 0) begin
-      $display("BENCH FAIL run %s: no file tests/cases/%s.csr", test_name, test_name);
+      $display("BENCH FAIL run %s: no file %s%s.csr", test_name, cases_dir, test_name);
       $finish;
     end
     void'($fgets(header, csr_file));

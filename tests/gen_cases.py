@@ -217,6 +217,28 @@ def redirect(h):
         h.core.retire_hold = False
         yield 40
 
+    # Blocks whose address bits 7:6 agree and whose bits 23:22 differ, so that
+    # their path bits differ through bits 23:22 alone. Redirects into three of
+    # them repair the path from the bits kept in each checkpoint.
+    yield from drain(h)
+    base = (h.rng.getrandbits(36) << 12) & ~(0x3 << 22) | h.rng.randrange(4) << 6
+    quad = env.ListProgram([(base | k << 22, 0x1110, 1 << 8) for k in range(4)])
+    h.fetch.set_program(quad)
+    h.fetch.enabled = True
+    h.core.retire_hold = True
+
+    def upper_target(bits):
+        candidates = [f for f in h.core.path if f.tag is not None and h.core.in_window(f.tag)
+                      and (f.block.addr >> 22) & 0x3 == bits]
+        return candidates[-1] if candidates else None
+
+    for bits, pos, taken in ((1, 8, 1), (2, 4, 0), (3, 12, 0)):
+        yield lambda: upper_target(bits) is not None
+        h.core.forced = (upper_target(bits), pos, taken)
+        yield 12
+    yield from drain(h)
+
+    start(h, program)
     h.core.redirects = True
     yield 200
 
@@ -551,7 +573,10 @@ def sign_beyond_threshold(h):
     yield from after_core_reset(h)
     h.core.redirects = False
     h.core.retire_hold = True
-    addr = h.rng.getrandbits(36) << 12
+
+    # Address bits 23:22 are cleared, so that the path bits of position 0
+    # are zero and the repaired path history stays zero
+    addr = (h.rng.getrandbits(36) << 12) & ~(0x3 << 22)
     rows, lrow, _ = bm.address_fields(addr, F)
     other_lrow = (lrow + 1) % 256
     h.fetch.set_program(env.ListProgram([(addr, 0xFFFF, 0)]))
@@ -650,7 +675,13 @@ def threshold(h):
     start(h, env.Program(h.rng, size=40, style="random"), bubble=0.1)
     loads = [h.software.write(bm.ADDR_SEED, 0xFF, gap=2) for _ in range(6)]
     yield done(*loads)
-    yield 400
+
+    # The hold shows only when the adaptation counter has climbed to +7 and
+    # one more block mispredicts. Random branches get there after a varying
+    # time, so we wait for it up to a bound.
+    deadline = h.core_cycle + 1500
+    yield lambda: moves["top"] or h.core_cycle >= deadline
+    yield 100
     meets = sum(1 for _, kind in h.model.events if kind == "seed load with a threshold update")
     if meets == 0:
         raise env.EnvError("no seed load met an adaptation")
