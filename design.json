@@ -76,7 +76,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/bpu_func.sdc"
+      "constraints/bpu_func_1066.sdc"
     ]
   },
   "goal": {

@@ -71,7 +71,8 @@ set_output_delay {*}$csr_outside -min 0 [get_ports {csr_ack csr_rdata*}]
 # The chip's scan pipeline registers sit at the core's edge, so we give half of
 # the chain clock's period to the outside each way: 5000 ps at the 10 ns shift
 # period. The SDFH checks SI whatever SE is, so the functional mode times these
-# paths too, at 533.3 ps on core_clk and 2000 ps on csr_clk. Chains 0 to 14 run on
+# paths too, at half of each clock's period (468.75 ps on core_clk at 937.5 ps, 2000 ps
+# on csr_clk). Chains 0 to 14 run on
 # core_clk and chain 15 on csr_clk. scan_en is timed on core_clk, which has all
 # but a few dozen of its loads.
 set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
@@ -93,7 +94,7 @@ set_output_delay {*}$csr_outside -min 0 [get_ports {scan_out[15]}]
 # core_rst_n and csr_rst_n are asynchronous and reach only the first stage of their
 # own reset synchronizer. The zero input delay only starts their paths for the timer;
 # the bound replaces the setup check, and there is no hold check.
-set crossing_bound 1000
+set crossing_bound 900
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock csr_clk [get_ports csr_rst_n]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {core_rst_n csr_rst_n}]
@@ -101,7 +102,7 @@ set_false_path -hold -from [get_ports {core_rst_n csr_rst_n}]
 
 # Crossings from csr_clk to core_clk
 # The request, reset, enable and seed levels cross on two-flop synchronizers. We bound
-# them to 1000 ps, under one core period, so the eight seed bits, launched on one
+# them to 900 ps, under one core period at 937.5 ps, so the eight seed bits, launched on one
 # csr_clk edge, reach their first stages within one core sample of each other.
 set_max_delay $crossing_bound -ignore_clock_latency -to [get_pins u_csr.u_register_levels.first_stage*/D]
 set_false_path -hold -to [get_pins u_csr.u_register_levels.first_stage*/D]
@@ -119,6 +120,6 @@ set_max_delay $crossing_bound -ignore_clock_latency -to [get_pins u_csr.u_core_l
 set_false_path -hold -to [get_pins u_csr.u_core_levels.first_stage*/D]
 
 # The read hold is loaded before the acknowledge rises and is read two csr_clk
-# synchronizer stages later, so 1000 ps leaves it settled with margin.
+# synchronizer stages later, so 900 ps leaves it settled with margin.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_cells u_csr.read_hold*] -to [get_clocks csr_clk]
 set_false_path -hold -from [get_cells u_csr.read_hold*] -to [get_clocks csr_clk]

@@ -1,5 +1,5 @@
-# bpu constraints, functional mode (ps, fF)
-set core_period 1066.6
+# bpu constraints, functional mode at 937.5 ps (ps, fF)
+set core_period 937.5
 set csr_period 4000.0
 set scan_enable 0
 

@@ -1,3 +1,5 @@
+# Release 2.0 at the 937.5 MHz grade: the build of signoff/bpu_1067.toml,
+# timed at 1066.6 ps
 include = "signoff/bpu.limits.toml"
 design = "design.json"
 patience = 4
@@ -12,7 +14,7 @@ name = "fakeram_256x128"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/bpu_func.sdc"]
+sdc = ["constraints/bpu_func_1066.sdc"]
 
 [[mode]]
 name = "shift"
@@ -34,25 +36,15 @@ reason = "asynchronous reset ports, synchronized in their own domains"
 # Scan port budgets, half the chain clock's period outside the block
 [[timing.port]]
 name = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]",
-        "scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]", "scan_in[12]", "scan_in[13]", "scan_in[14]"]
+        "scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]", "scan_in[12]", "scan_in[13]", "scan_in[14]", "scan_in[15]"]
 modes = ["func"]
-input_ns = [0.0, 0.5333]
+input_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]", "scan_out[4]", "scan_out[5]", "scan_out[6]", "scan_out[7]",
-        "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]", "scan_out[12]", "scan_out[13]", "scan_out[14]"]
+        "scan_out[8]", "scan_out[9]", "scan_out[10]", "scan_out[11]", "scan_out[12]", "scan_out[13]", "scan_out[14]", "scan_out[15]"]
 modes = ["func"]
-output_ns = [0.0, 0.5333]
-
-[[timing.port]]
-name = "scan_in[15]"
-modes = ["func"]
-input_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = "scan_out[15]"
-modes = ["func"]
-output_ns = [0.0, 2.0]
+output_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = "scan_*"
