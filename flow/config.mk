@@ -40,7 +40,7 @@ FLOP_LIB      := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 # Synthesis
 # DFFHQx4 has no scan twin, so flops are mapped to DFFHQN and swapped for SDFH later.
 DONT_USE      := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
-SYNTH_PERIOD  := 1066.6
+SYNTH_PERIOD  := 937.5
 ABC_SCRIPT    := $(FLOW_HOME)/scripts/abc_speed.script
 ADDER_MAP     := $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 ABC_DRIVER    := BUFx2_ASAP7_75t_L
@@ -51,7 +51,13 @@ TIELO_CELL    := TIELOx1_ASAP7_75t_L L
 # Floorplan
 BANK_PATTERN  := g_bank\[([0-9]+)\]
 LOCAL_PATTERN := u_local_history\.
-CORE_UTIL     := 0.54
+# Release 1.2's outline: a core of 4230 sites by 564 rows (228.420 x
+# 152.280 um), a die of 234.90 x 156.60 um. It was sized at 54% from the
+# 1066.6 ps netlist, and the 937.5 ps netlist may start at up to 57%, where
+# release 1.1's placement after repair routed without overflow.
+CORE_SITES    := 4230
+CORE_ROWS     := 564
+MAX_START_UTIL := 0.57
 CORE_ASPECT   := 1.5
 CORE_MARGIN   := 2.16
 MACRO_HALO    := 1.08

@@ -31,9 +31,7 @@ foreach inst [$block getInsts] {
   }
 }
 set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
-set util $::env(CORE_UTIL)
 set aspect $::env(CORE_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $util}]
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $::env(SITE)]
   if {$found ne "NULL"} {
@@ -42,20 +40,24 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($aspect * $core_height / $site_width) * $site_width}]
-set margin $::env(CORE_MARGIN)
 
-note "Outline: width 1.5 x height at [expr {round(100 * $util)}]% utilization, SRAMs counted"
+# The outline is release 1.2's, fixed at RTL freeze, so that either speed grade
+# drops into the same slot. The starting utilization follows from the netlist.
+set core_rows $::env(CORE_ROWS)
+set core_sites $::env(CORE_SITES)
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set margin $::env(CORE_MARGIN)
+set util [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+
+note "Outline: $core_sites sites by $core_rows rows, width 1.5 x height"
 note [format "  standard cells of the netlist %10.1f um2" $cell_area]
 note [format "  SRAMs %d x %.2f x %.2f um     %10.1f um2" [llength $macros] $macro_width $macro_height $macro_area]
-note [format "  core area = sum / %.2f        %10.1f um2" $util $core_area]
-note [format "  height = sqrt(area / %.1f) = %.2f um, snapped to %d rows of %.3f um = %.3f um" $aspect \
-  [expr {sqrt($core_area / $aspect)}] [expr {round($core_height / $row_height)}] $row_height $core_height]
-note [format "  width = %.1f x height = %.2f um, snapped to %d sites of %.3f um = %.3f um" $aspect \
-  [expr {$aspect * $core_height}] [expr {round($core_width / $site_width)}] $site_width $core_width]
-note [format "  utilization of the snapped core %.2f%%" \
-  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+note [format "  core %.3f x %.3f um          %10.1f um2" $core_width $core_height [expr {$core_width * $core_height}]]
+note [format "  utilization of the core %.2f%% (at most %.0f%%)" [expr {100 * $util}] [expr {100 * $::env(MAX_START_UTIL)}]]
+if {$util > $::env(MAX_START_UTIL)} {
+  error [format "starting utilization %.2f%% is over %.0f%%" [expr {100 * $util}] [expr {100 * $::env(MAX_START_UTIL)}]]
+}
 
 # Die: the north and south margins are CORE_MARGIN, and the east and west
 # margins make the die's width exactly CORE_ASPECT times its height, to the
