@@ -45,7 +45,15 @@ report_stage "after repair_design and legalization"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
+# Hold from the input ports waits for the tree. Before it, their paths are
+# timed against an ideal clock, and a delay cell put in then stays after the
+# tree clocks the register early: release 1.2's redirect select registers sit
+# 40 ps ahead of the mean arrival at SS, and two such cells cost them 58 ps of
+# setup at 937.5 ps.
+set data_inputs [get_ports -quiet {req_* redir_* ret_* csr_req csr_write csr_addr* csr_wdata* scan_in* scan_en}]
+set_false_path -hold -from $data_inputs
 repair_timing -hold -hold_margin $::env(PLACE_HOLD_MARGIN)
+unset_path_exceptions -hold -from $data_inputs
 detailed_placement
 optimize_mirroring
 check_placement
