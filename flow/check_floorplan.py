@@ -1,7 +1,7 @@
-"""Hold the floorplan and the placed design to the floorplan and scan targets.
+"""Hold the floorplan and the placed design to release 1.2's outline and pins and to the scan targets.
 
 Run under openroad -python with the flow's settings in the environment:
-check_floorplan.py FLOORPLAN_ODB PLACED_ODB SCAN_CHAINS_TXT
+check_floorplan.py FLOORPLAN_ODB PLACED_ODB SCAN_CHAINS_TXT [PIN_TABLE]
 """
 
 import fnmatch
@@ -34,19 +34,38 @@ def plain(name):
     return name.replace("\\", "")
 
 
-floorplan_path, placed_path, chains_path = sys.argv[1:4]
-env = os.environ
+def microns(box):
+    return " ".join(f"{value / um:.3f}" for value in box)
 
-# Utilization and outline at the floorplan
+
+def read_pin_table(path):
+    size, pins = None, {}
+    with open(path) as table:
+        for line in table:
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            if fields[0] == "SIZE":
+                size = tuple(float(value) for value in fields[1:3])
+            else:
+                pins[fields[0]] = (fields[1], tuple(float(value) for value in fields[2:6]))
+    return size, pins
+
+
+floorplan_path, placed_path, chains_path = sys.argv[1:4]
+table_path = sys.argv[4] if len(sys.argv) > 4 else os.path.join(os.path.dirname(os.path.abspath(__file__)), "pins_rel12.txt")
+env = os.environ
+release_size, release_pins = read_pin_table(table_path)
+
+# Starting utilization and core aspect at the floorplan
 block = load(floorplan_path)
 um = float(block.getDbUnitsPerMicron())
 core = block.getCoreArea()
 core_area = core.dx() / um * core.dy() / um
 used = sum(i.getMaster().getWidth() / um * i.getMaster().getHeight() / um for i in block.getInsts())
 utilization = used / core_area
-target = float(env["CORE_UTIL"])
-check(abs(utilization - target) <= 0.005,
-      f"floorplan utilization {100 * utilization:.2f}% is not {100 * target:.0f}%")
+limit = float(env["MAX_START_UTIL"])
+check(utilization <= limit, f"starting utilization {100 * utilization:.2f}% is over {100 * limit:.0f}%")
 aspect = core.dx() / core.dy()
 check(abs(aspect - float(env["CORE_ASPECT"])) <= 0.01, f"core aspect {aspect:.3f} is not {env['CORE_ASPECT']}")
 
@@ -63,6 +82,24 @@ die_aspect = float(env["CORE_ASPECT"])
 check(die.dx() == round(die_aspect * die.dy()),
       f"die {die.dx() / um:.3f} x {die.dy() / um:.3f} um is not {env['CORE_ASPECT']} x its height "
       f"(width {die.dx()} dbu against {round(die_aspect * die.dy())})")
+
+# Release 1.2's outline
+# The die must keep the abstract's size and origin, and the core its
+# CORE_SITES by CORE_ROWS, centred east to west and CORE_MARGIN from the south edge.
+release_width, release_height = (round(value * um) for value in release_size)
+check(die.dx() == release_width and die.dy() == release_height,
+      f"die {die.dx() / um:.3f} x {die.dy() / um:.3f} um is not release 1.2's "
+      f"{release_width / um:.3f} x {release_height / um:.3f} um")
+check(die.xMin() == 0 and die.yMin() == 0, f"die origin is ({die.xMin() / um:.3f}, {die.yMin() / um:.3f}), not (0, 0)")
+site = next(lib.findSite(env["SITE"]) for lib in block.getDb().getLibs() if lib.findSite(env["SITE"]))
+core_width = int(env["CORE_SITES"]) * site.getWidth()
+core_height = int(env["CORE_ROWS"]) * site.getHeight()
+core_x = (release_width - core_width) // 2
+core_y = round(float(env["CORE_MARGIN"]) * um)
+check((core.xMin(), core.yMin(), core.dx(), core.dy()) == (core_x, core_y, core_width, core_height),
+      f"core {core.dx() / um:.3f} x {core.dy() / um:.3f} um at ({core.xMin() / um:.3f}, {core.yMin() / um:.3f}) "
+      f"is not {env['CORE_SITES']} sites x {env['CORE_ROWS']} rows, {core_width / um:.3f} x {core_height / um:.3f} um "
+      f"at ({core_x / um:.3f}, {core_y / um:.3f})")
 
 # SRAM row
 order = []
@@ -150,6 +187,27 @@ for bterm in block.getBTerms():
                 break
         else:
             check(False, f"pin {name} has no planned edge")
+
+# Signal pins against release 1.2's pin table, to the database unit
+placed_pins, matched = set(), 0
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    name = bterm.getName()
+    placed_pins.add(name)
+    if not check(name in release_pins, f"pin {name} is not in release 1.2's pin table"):
+        continue
+    layer, rect = release_pins[name]
+    wanted = [(layer, tuple(round(value * um) for value in rect))]
+    shapes = [(box.getTechLayer().getName(),
+               (box.xMin() - die.xMin(), box.yMin() - die.yMin(), box.xMax() - die.xMin(), box.yMax() - die.yMin()))
+              for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+    matched += shapes == wanted
+    if shapes and shapes != wanted:
+        placed = ", ".join(f"{shape_layer} {microns(box)}" for shape_layer, box in shapes)
+        check(False, f"pin {name} is {placed}, not release 1.2's {layer} {microns(wanted[0][1])}")
+for name in sorted(set(release_pins) - placed_pins):
+    check(False, f"pin {name} of release 1.2 is missing")
 
 # Routing layers of the flow
 for variable in ("SIGNAL_LAYERS", "CLOCK_LAYERS"):
@@ -239,7 +297,8 @@ check(chains and set(chains[-1]["flops"]) == csr_flops, "chain 15 does not hold 
 
 for failure in failures:
     print(f"FAIL {failure}")
-print(f"check_floorplan: {len(failures)} failures, utilization {100 * utilization:.2f}%, "
+print(f"check_floorplan: {len(failures)} failures, starting utilization {100 * utilization:.2f}% (at most {100 * limit:.0f}%), "
+      f"die {die.dx() / um:.3f} x {die.dy() / um:.3f} um, {matched} of {len(release_pins)} pins as in release 1.2, "
       f"{len(macros)} SRAMs {' '.join(labels)}, {len(chains)} chains of {min(core_lengths or [0])} to {max(core_lengths or [0])} flops "
       f"+ {len(chains[-1]['flops']) if chains else 0} on csr_clk")
 sys.exit(1 if failures else 0)

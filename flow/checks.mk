@@ -9,14 +9,16 @@ ROUTED_NAMES      := clock_tree history_loop
 .PHONY: $(addprefix negative-,$(NEGATIVE_NAMES) $(ROUTED_NAMES))
 
 # Floorplan check
-# The spoiled copy carries three planted faults, and check_floorplan.py must
-# exit with an error and name every one of them in its FAIL lines.
-check-floorplan-negative: $(FLOW_DIR)/3_2_gpl.odb
+# The spoiled copies carry the faults listed in floorplan_faults.txt (the
+# floorplan copy starts over MAX_START_UTIL, the placed copy has the rest),
+# and check_floorplan.py must exit with an error and name every one of them
+# in its FAIL lines.
+check-floorplan-negative: $(FLOW_DIR)/2_1_floorplan.odb $(FLOW_DIR)/3_2_gpl.odb
 	@mkdir -p $(NEGATIVE_DIR)
-	$(NEGATIVE_OPENROAD) -python flow/checks/spoil_floorplan.py $< $(FLOW_DIR)/scan_chains.txt \
-	  $(NEGATIVE_DIR)/floorplan.odb $(NEGATIVE_DIR)/floorplan_faults.txt
+	$(NEGATIVE_OPENROAD) -python flow/checks/spoil_floorplan.py $^ $(FLOW_DIR)/scan_chains.txt \
+	  $(NEGATIVE_DIR)/floorplan_start.odb $(NEGATIVE_DIR)/floorplan.odb $(NEGATIVE_DIR)/floorplan_faults.txt
 	@status=0; \
-	$(NEGATIVE_OPENROAD) -python flow/check_floorplan.py $(FLOW_DIR)/2_1_floorplan.odb \
+	$(NEGATIVE_OPENROAD) -python flow/check_floorplan.py $(NEGATIVE_DIR)/floorplan_start.odb \
 	  $(NEGATIVE_DIR)/floorplan.odb $(FLOW_DIR)/scan_chains.txt > $(NEGATIVE_DIR)/check_floorplan.log 2>&1 || status=$$?; \
 	grep -E '^(FAIL |check_floorplan:)' $(NEGATIVE_DIR)/check_floorplan.log; \
 	missing=0; \
