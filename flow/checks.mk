@@ -87,4 +87,4 @@ negative-clock_tree: $(NEGATIVE_DIR)/clock_tree.odb
 	$(call expect_fail,clock_tree,env CHECK_ODB=$< CHECK_SPEF_DIR=$(abspath $(SIGNOFF_DIR)/parasitics) $(NEGATIVE_OPENROAD) flow/checks/clock_tree.tcl,core_clk insertion)
 
 negative-history_loop: $(NEGATIVE_DIR)/history_loop.odb
-	$(call expect_fail,history_loop,env CHECK_ODB=$< $(NEGATIVE_OPENROAD) flow/checks/history_loop.tcl,worst setup slack)
+	$(call expect_fail,history_loop,env CHECK_ODB=$< CHECK_SPEF_DIR=$(abspath $(SIGNOFF_DIR)/parasitics) $(NEGATIVE_OPENROAD) flow/checks/history_loop.tcl,worst setup slack)
