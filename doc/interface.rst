@@ -33,7 +33,8 @@ output comes straight from a register.
      - in
      - 1
      -
-     - core clock, 937.5 MHz, enters at the southwest corner
+     - core clock, 937.5 MHz or 1,066.7 MHz (see Release 2.0), enters at
+       the southwest corner
    * - ``core_rst_n``
      - in
      - 1
@@ -204,10 +205,17 @@ Let ``A = req_addr[47:6]`` (42 bits). The address hashes are
    base    = A[7:0] ^ A[15:8] ^ A[23:16] ^ A[31:24] ^ A[39:32] ^ {6'b0, A[41:40]}
    hash(f) = rotate_left_8(base, f mod 8) ^ f             feature f = 0 .. F-1
    lrow    = A[7:0] ^ A[15:8]                              local history row
-   pbits(p) = p[1:0] ^ p[3:2] ^ A[1:0]                     path bits of position p
+   pbits(p) = p[1:0] ^ p[3:2] ^ A[1:0] ^ A[17:16]          path bits of position p
 
 ``rotate_left_8(x, k)`` moves bit i of x to bit (i + k) mod 8. The constant
 ``f`` is taken as 8 bits.
+
+The path bits take address bits 7:6 and 23:22. With bits 7:6 alone, two
+blocks whose bits 7:6 agree would insert the same path bits for the same
+positions wherever they lie. Bits 23:22 separate blocks in different 4 MiB
+regions, so the path history and the feature 1 index tell them apart. A
+block's address enters the path bits only as ``A[1:0] ^ A[17:16]``, and
+that value is what a checkpoint stores.
 
 Feature 0 is the local history, feature 1 the path history, and features 2
 to F-1 are global history segments 0 to G-1, with G = F - 2. Segment s
@@ -361,7 +369,7 @@ The metadata is laid out at fixed places for every F:
 Tags are given in order, one per prediction block that reaches stage 6, and
 the next tag wraps from 15 to 0. In the same cycle the block writes
 checkpoint entry ``tag`` with the state before its own insertion: H, P, Q1,
-Q2, its mask and ``A[1:0]``.
+Q2, its mask and ``A[1:0] ^ A[17:16]``.
 
 
 Index lag
@@ -397,7 +405,7 @@ A redirect is registered on the edge at the end of the cycle in which
   corrected branches of that block are inserted. These are the positions with
   the stored mask bit set and below ``redir_pos``, all not taken, followed by
   ``redir_pos`` itself with direction ``redir_taken``, keeping the first two.
-  The path bits use the stored ``A[1:0]``. The snapshots become
+  The path bits use the stored ``A[1:0] ^ A[17:16]``. The snapshots become
   ``Q1 = fold(stored H, stored P)``, ``Q2 = stored Q1`` and
   ``Q3 = stored Q2``.
 * The next tag becomes ``redir_tag + 1``.
@@ -718,25 +726,56 @@ latency with every position not taken and no low margin, the history still
 takes those not-taken branches, redirects still act, and retires are
 accepted and dropped.
 
-Release 1.2
+
+Release 2.0
 -----------
 
-Release 1.2 changes the path bits alone. Position p of a block inserts
+The core clock is the LPDDR5X rate divided by eight, and the chip comes in
+two bins. Release 2.0 is one block for both:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   pbits(p) = p[1:0] ^ p[3:2] ^ A[1:0] ^ A[17:16]           A = req_addr[47:6]
+   * - bin
+     - ``core_clk``
+     - period
+     - ``csr_clk``
+   * - LPDDR5X 7500 MT/s
+     - 937.5 MHz
+     - 1,066.6 ps
+     - 250 MHz (4 ns)
+   * - LPDDR5X 8533 MT/s
+     - 1,066.7 MHz
+     - 937.5 ps
+     - 250 MHz (4 ns)
 
-so address bits 23:22 join bits 7:6. In release 1.1 two blocks whose
-address bits 7:6 agree insert the same path bits for the same positions,
-wherever they lie. The new term separates blocks that lie in different
-4 MiB regions, so the path history and the feature 1 index tell such
-blocks apart.
+Nothing changes at the ports between the two. Every port is cycle-exact at
+either period, and the pins and their order are the same. The port budgets stay the same in ps, because they are flight time
+across the core and the neighbours' clock-to-output, which the faster bin
+does not shorten. They count from the mean clock arrival at the block's
+registers:
 
-The stored address bits of a checkpoint, and with them the path bits that
-a redirect inserts (Redirect), are ``A[1:0] ^ A[17:16]`` of the block. The
-path history, its fold, the address hashes, the checkpoint file, the
-metadata and every port are as in release 1.1. Predictions differ from
-release 1.1's only through the path history. Release 1.2 is made as a
-metal-only change of release 1.1's layout, described in the bpu design
-specification (Release 1.2).
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the block
+   * - ``req_valid``, ``req_addr``, ``req_mask`` in
+     - 480 ps
+   * - ``req_ready``, ``pred_*`` out
+     - 530 ps
+   * - ``redir_*`` in
+     - 580 ps
+   * - ``ret_*`` in, ``ret_ready`` out
+     - 430 ps
+   * - register port, both ways
+     - 1.6 ns on ``csr_clk``
+
+The register port keeps its clock. Because ``csr_clk`` is asynchronous to
+``core_clk`` and does not change with the bin, a register access in traffic
+lands on a different core cycle at 937.5 ps than at 1,066.6 ps, so a
+counter read in traffic can return another value. The testbench's traces
+are therefore generated at each period.
+
+Address bits 23:22 first entered the path bits in release 1.2, which made
+the change as a metal-only ECO of release 1.1's layout.
