@@ -6,9 +6,11 @@ a hashed perceptron. For each 64-byte fetch block it reads one row from each
 of its weight tables, adds the weights of every 4-byte position, and
 predicts taken where the sum is 0 or more. The chip has four big cores and
 each core has its own ``bpu``. The block is hardened flat in ASAP7 and runs
-on the core clock, which is the LPDDR5X rate of 7500 MT/s divided by eight
-(937.5 MHz, 1,066.67 ps) so that the core stays ratioed to the memory
-fabric. The SDC uses 1,066.6 ps, which is 0.07 ps tighter.
+on the core clock, which is the LPDDR5X rate divided by eight so that the
+core stays ratioed to the memory fabric. The chip's 7500 MT/s bin gives
+937.5 MHz (1,066.67 ps, which the SDC takes as 1,066.6 ps, 0.07 ps
+tighter), and its 8533 MT/s bin 1,066.7 MHz (937.5 ps). One block serves
+both bins (see Release 2.0).
 
 Fetch sends a block on the request port and gets its sixteen taken and
 low-margin bits seven cycles later, with 96 bits of metadata that the core
@@ -86,7 +88,8 @@ with the 5% derate applied. The SRAM's Liberty gives 218 ps clock to output
 and 50 ps setup and hold, but it is a typical-only view, so we carry it at
 10% more (240 ps and 55 ps). Port paths count the external budget as part
 of the path. Every figure in the table is a planned estimate until the
-first placed design gives real ones.
+first placed design gives real ones. At the faster bin's 937.5 ps every
+room is 129 ps smaller.
 
 .. list-table::
    :header-rows: 1
@@ -157,14 +160,15 @@ the SRAM pins).
 History loop
 ------------
 
-One loop must close in a single cycle. It starts at the sum registers,
-takes the sign of each sum through the enable and mask gating and the
-first-two select, shifts H and P by zero, one or two places, folds the new
-state, picks the fold that the block in stage 2 needs and XORs it with the
-address hash into the index registers. The checkpoint restore mux sits in
-front of the shift. The specification asks for at least 53 ps of setup slack
-on it, which is 5% of the period. That margin is held back so that a
-metal-only ECO after first silicon can add a gate or a detour to the loop.
+One loop must close in a single cycle. It starts at the sum registers, takes
+the sign of each sum through the enable and mask gating and the first-two
+select, shifts H and P by zero, one or two places, folds the new state,
+picks the fold that the block in stage 2 needs and XORs it with the address
+hash into the index registers. The checkpoint restore mux sits in front of
+the shift. The specification asks for at least 53 ps of setup slack on it,
+which is 5% of 1,066.6 ps, and keeps 53 ps at 937.5 ps. That margin is held
+back so that a metal-only ECO after first silicon can add a gate or a detour
+to the loop.
 
 .. list-table::
    :header-rows: 1
@@ -203,7 +207,11 @@ first, well inside the specification's 25% SLVT share.
 The project's loop script reports the worst setup slack at SS of every path
 that ends at an index register or at H, P, Q1, Q2 or Q3. That set also
 holds a few paths that are not part of the loop (the local fold into the
-feature 0 index, say), which only makes the figure more cautious.
+feature 0 index, say), which only makes the figure more cautious. The
+script times these paths on sign-off's SS parasitics, as the clock check
+does. With an extraction of its own it read 487.3 ps on release 1.2's
+routed database at 1,066.6 ps, where sign-off's parasitics give 312.7 ps
+for the same paths (``has_first`` to ``global_history[231]``).
 
 
 Index lag and redirect
@@ -226,6 +234,13 @@ registers still load on the edge that registers the redirect, so the
 prediction in the next cycle belongs to the old path and fetch discards it.
 The exact rules are in the bpu interface specification, Index lag and
 Redirect.
+
+The path bits of a block take its address bits 7:6 and 23:22. The front
+loads the stage-2 register ``block_addr_low`` with ``request_addr[1:0] ^
+request_addr[17:16]``, and everything downstream carries that value: the
+index-stage copies ``addr_low3`` to ``addr_low6``, the checkpoint's stored
+bits and the path bits that a redirect inserts. The XOR sits on two
+register inputs, well away from the loop.
 
 
 Training
@@ -334,7 +349,9 @@ a 2.16 um margin north and south the die is 156.60 um high, so it is
 234.90 um wide, which leaves 3.24 um east and west (60 sites). The die is
 then 234.90 x 156.60 um, or 36,785.3 um2. The pair channels are 17.32 um
 wide and the single channel beside the local history SRAM 8.66 um. The
-floorplan check holds the die's ratio to the database unit.
+floorplan check holds the die's ratio to the database unit. From release
+2.0 on, the outline is given as numbers and no longer follows the netlist
+(see Release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -594,12 +611,12 @@ Register port clock
 ``csr_clk`` (250 MHz) enters on the west edge and has its own small tree in
 the west, over ``csr`` and scan chain 15. It is asynchronous to
 ``core_clk``. Every crossing goes through ``sync_2ff``, and every path
-between the two clocks is bounded by ``set_max_delay`` rather than cut. The
-eight seed bits are bounded to under one core period, so they reach their
-synchronizers within one sample of each other. A mixed value can then last
-at most two samples, and ``seed_stable`` takes only a value that three
-samples in a row agree on. The command and the read hold are held steady
-through their handshake and cross as qualified data.
+between the two clocks is bounded by ``set_max_delay`` at 900 ps rather than
+cut. That is under one core period even at 937.5 ps, so the eight seed bits
+reach their synchronizers within one sample of each other. A mixed value can
+then last at most two samples, and ``seed_stable`` takes only a value that
+three samples in a row agree on. The command and the read hold are held
+steady through their handshake and cross as qualified data.
 
 Resets
 ~~~~~~
@@ -669,9 +686,10 @@ at SS, and a chain head or tail can be 300 um from the west pins, about
 scan pipeline registers at the core's edge meet the other half easily.
 
 The SDFH cell checks SI whatever ``scan_en`` is, so the functional mode
-times the scan ports too. There they get half of their own clock's period
-(533.3 ps on ``core_clk`` for chains 0 to 14 and 2 ns on ``csr_clk`` for
-chain 15).
+times the scan ports too. There they get half of their own clock's period,
+given as a share of the period so that one rule serves both bins: 468.75 ps
+on ``core_clk`` at 937.5 ps (533.3 ps at 1,066.6 ps) for chains 0 to 14, and
+2 ns on ``csr_clk`` for chain 15.
 
 Chains are first stitched by location after global placement. Once the
 clock trees are built, a link between two flops on different leaf nets
@@ -756,74 +774,59 @@ stage reads the sign-off-style extraction of that database, repairs slew,
 setup and hold with buffers, sizing and Vt swaps, and legalizes the new and
 resized cells with every other cell locked. It then destroys the wires of
 every net whose pins changed or moved, and routes those nets alone by
-incremental global routing and detailed routing. Nets beside the edits
-keep their wires. A new cell can take the access points of a pin next to
-it, and the router then stops on that pin (DRT-1231); the stage destroys
-that pin's net's wires as well and routes again from the same global route,
-up to four times. Taking in every net of the cells within 1 um of an edit
-instead made 4,059 of 4,280 nets new for the router on the first closure
-run. Hold endpoints that read under the margin on the extraction get a
-delay cell at their pin before the resizer's hold repair, because that
-repair judges a net that it inspects on a placement estimate and can
-report an endpoint mended without an edit (clean-3). The cell is placed at
-the pin itself: placed at its instance's centre, a cell for an SRAM pin
-was legalised into the channel on the far side of the macro and broke the
-slew limit (clean-4). A Vt twin keeps
-every pin where it was, so a swap needs no new wire. The same stage serves a
+incremental global routing and detailed routing. Nets beside the edits keep
+their wires. A new cell can take the access points of a pin next to it, and
+the router then stops on that pin (DRT-1231); the stage destroys that pin's
+net's wires as well and routes again from the same global route, up to four
+times. Taking in every net of the cells within 1 um of an edit instead made
+4,059 of 4,280 nets new for the router on the first closure run. Hold
+endpoints that read under the margin on the extraction, and have 100 ps of
+setup slack at SS to spare, get a delay cell at their pin before the
+resizer's hold repair, because that repair judges a net that it inspects on
+a placement estimate and can report an endpoint mended without an edit
+(clean-3). The cell is placed at the pin itself: placed at its instance's
+centre, a cell for an SRAM pin was legalised into the channel on the far
+side of the macro and broke the slew limit (clean-4). A Vt twin keeps every
+pin where it was, so a swap needs no new wire. The same stage serves a
 metal-only ECO after release, with the spare gates in place of new cells.
 
-Release 1.2
-~~~~~~~~~~~
+Metal ECO stage
+~~~~~~~~~~~~~~~
 
-Release 1.2 adds address bits 23:22 to the path bits (the bpu interface,
-Release 1.2). In the RTL the stage-2 register ``block_addr_low`` in the
-front is loaded with ``request_addr[1:0] ^ request_addr[17:16]`` in place
-of ``request_addr[1:0]``. Everything downstream (the index-stage copies
-``addr_low3`` to ``addr_low6``, the checkpoint's stored bits and the
-redirect's path bits) then carries the new value, and every register
-keeps its name. The change is two XOR gates on two register inputs, well
-away from the history loop, so it is made as a metal-only ECO on release
-1.1's routed database, with every cell where it is.
-
-The released RTL, model, bench and cases stay as they are, so that make
-still rebuilds release 1.1. The change is kept as patches in
-``eco/rel12/``: ``design.patch`` for the RTL, the reference model, the
-case generator and the bench, and ``cases.patch``, the regenerated cases
-(written by ``eco/rel12/make_cases_patch.sh``). ``make rel12-src`` applies
-them to a copy in ``build/rel12/src``. The bench takes its case folder
-from ``+cases``, because sign-off runs it from the project's root. The
-new stimulus is part of the ``redirect`` run, since the design check
-allows twelve runs.
-
-The gates to add are found by synthesizing the patched copy and comparing
-it with the released netlist (``flow/netlist_diff.py``). Both netlists
-are simulated on the same random register, input and SRAM output values,
-and every register's next state, every output and every SRAM and clock
-gate input is compared. Registers whose next state differs get their
+A change of function after release is made on the routed database with the
+spare gates. The gates to add are found by synthesizing the changed RTL and
+comparing it with the released netlist (``flow/netlist_diff.py``). Both
+netlists are simulated on the same random register, input and SRAM output
+values, and every register's next state, every output and every SRAM and
+clock gate input is compared. Registers whose next state differs get their
 support and truth table from the new netlist, and the released netlist
-gives the nets that carry each support signal, true or inverted. The ECO
-(``flow/metal_eco.tcl``) then tries for each register every spare kind
-and input polarity that makes its table from those nets, and takes the
-unused spare that needs the least new wire (the scan flops give only QN,
-so an XNOR on one inverted net may serve where an XOR was planned). An
-input leg over 50 um gets a non-default rule of twice the layer spacing,
-against the coupling that a long leg from an x1 flop picks up. It clears the do-not-touch mark on
-that spare and its tie net, moves the spare's inputs off the tie net,
-wires the spare between the support nets and the register's ``D``, and
-destroys the wires of the touched nets alone before an incremental
-global route. The timing ECO's route and finish scripts then run
-unchanged with the flow folder pointed at ``build/rel12/flow``, so
-release 1.1's files stay as they were built. If no spare kind or no
-unused spare fits, the ECO stops before its first edit.
+gives the nets that carry each support signal, true or inverted.
 
-``signoff/bpu_rel12.toml`` judges the result with the same locked
-limits. Its design is the patched copy and its ``files.synth`` the
-patched synthesis, so equivalence, the RTL comparison, the bench on RTL
-and gates, coverage and mutants judge the new function. Its ``[frozen]``
-table starts from release 1.1's final database and keeps the ports,
-clock tree, placement, base layers, pins and their order, outline, and
-the supply layers M8 and M9, and its goals allow no cell added, removed,
-resized or moved.
+The ECO (``flow/metal_eco.tcl``) then tries for each register every spare
+kind and input polarity that makes its table from those nets, and takes the
+unused spare that needs the least new wire (the scan flops give only QN, so
+an XNOR on one inverted net may serve where an XOR was planned). An input
+leg over 50 um gets a non-default rule of twice the layer spacing, against
+the coupling that a long leg from an x1 flop picks up. The ECO clears the
+do-not-touch mark on that spare and its tie net, moves the spare's inputs
+off the tie net, wires the spare between the support nets and the
+register's ``D``, and destroys the wires of the touched nets alone before
+an incremental global route. The timing ECO's route and finish scripts then
+run unchanged in a flow folder of the ECO's own, so the base release's
+files stay as they were built. If no spare kind or no unused spare fits,
+the ECO stops before its first edit.
+
+The result is judged with the base release's locked limits. A ``[frozen]``
+table in its sign-off configuration starts from the base release's final
+database and keeps the ports, clock tree, placement, base layers, pins and
+their order, outline, and the supply layers M8 and M9, and its goals allow
+no cell added, removed, resized or moved. Both tools stay for the next
+metal ECO on release 2.0.
+
+Release 1.2 was made this way. It added address bits 23:22 to the path bits
+on release 1.1's routed database with two spare gates of group ``band1``,
+and no cell was added, removed, moved or resized. Release 2.0 carries the
+change in its RTL (see Index lag and redirect).
 
 
 Verification
@@ -832,8 +835,9 @@ Verification
 The Python reference model comes before the RTL and is cycle-accurate at
 the ports. The self-checking testbench is written from the bpu interface
 specification by someone other than the RTL's author. It replays stimulus
-from ``tests/cases/`` and compares every output with the model's trace. It
-also asserts the fifteen-tag rule.
+and compares every output with the model's trace, both from the case
+folder given by ``+cases``, because sign-off runs it from the project's
+root. It also asserts the fifteen-tag rule.
 
 .. list-table::
    :header-rows: 1
@@ -848,7 +852,8 @@ also asserts the fifteen-tag rule.
    * - ``redirect``
      - redirects against every stage and every token, a request in the
        redirect's own cycle and in the next, the discarded prediction, the
-       oldest safe tag, consecutive redirects
+       oldest safe tag, consecutive redirects, and blocks whose address
+       bits 7:6 agree and whose bits 23:22 differ
    * - ``reset_core``
      - core reset alone in mid-traffic after an odd and an even number of
        register commands, an access in the first cycle after it, the clear
@@ -887,3 +892,181 @@ Our own scripts cover the rest:
 * utilization and the floorplan rules (keep-outs, pin edges, SRAM
   orientation, chains, routing layers)
 * the history-loop slack
+
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.2's function closed at the faster speed grade,
+937.5 ps, and one hard macro serves both bins. It keeps release 1.2's outline, pins
+and pin order, so the abstract is the same, and one build is signed off at
+937.5 ps (``signoff/bpu_1067.toml``, with its own locked limits) and at
+1,066.6 ps (``signoff/bpu.toml``).
+
+Limits
+~~~~~~
+
+Most limits stay as they were: ``csr_clk`` at 4 ns and the shift clocks at
+10 ns, 32 ps of setup and 8 ps of hold uncertainty, latency at most 8
+cycles (it stays 7), 1000 and 800 blocks per 1,000 cycles, clock insertion
+at most 350 ps and skew at most 80 ps, 60 ps of clock slew, an SLVT share
+of at most 25%, a static drop of at most 2% a rail, and at least 53 ps of
+setup slack on the history loop. These move with the period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - at 1,066.6 ps
+     - at 937.5 ps
+   * - ``core_clk`` in the functional mode
+     - 1,066.6 ps
+     - 937.5 ps
+   * - scan port budget on ``core_clk`` in the functional mode (half the
+       period)
+     - 533.3 ps
+     - 468.75 ps
+   * - sign-off's window for the port registers (5% of the period)
+     - 53.3 ps
+     - 46.9 ps
+   * - SRAM power in the drop analysis
+     - 4 mW each
+     - 4.55 mW each
+
+The SRAM figure is the specification's 4 mW scaled with the clock,
+4 x 1,066.7 / 937.5 = 4.55 mW, and is an estimate like the 4 mW.
+
+The port budgets stay the same in ps (the bpu interface, Release 2.0),
+because they are flight time across the core and the neighbours'
+clock-to-output. The block's side of each port path therefore loses the
+whole 129 ps. For the redirect port, 937.5 - 580 - 32 = 325.5 ps is left
+from the mean clock arrival for the wire, the decode and the register's
+setup, against 454.6 ps at 1,066.6 ps.
+
+Constraints and traces
+~~~~~~~~~~~~~~~~~~~~~~
+
+``constraints/bpu_func.sdc`` is at 937.5 ps and serves synthesis, the flow,
+the own checks, the views and ``signoff/bpu_1067.toml``.
+``constraints/bpu_func_1066.sdc`` is at 1,066.6 ps and serves
+``signoff/bpu.toml`` alone. Both set the periods and source
+``constraints/bpu_common.sdc``, which holds every budget. The scan budgets
+there, and in both sign-off configurations (``input_pct`` and
+``output_pct`` of 50%), are half of the period, because a figure in ns is
+right at one period only. The crossing bound is 900 ps (see Register port
+clock), down from 1000 ps, which is over one core period at 937.5 ps.
+
+``design.json`` is at 1,066.6 ps for ``signoff/bpu.toml``, and
+``design_1067.json`` at 937.5 ps for ``signoff/bpu_1067.toml``, whose bench
+runs read ``tests/cases_1067/`` through ``+cases``. Register reads in
+traffic land on other core cycles at the faster period (the bpu interface,
+Release 2.0), so the case generator ``tests/gen_cases.py`` takes a period
+and writes ``tests/cases_1067/`` at 937.5 ps. At 1,066.6 ps it must
+reproduce the locked ``tests/cases/`` byte for byte. ``make cases-check``
+in CI regenerates both folders and compares them, and its negative run
+spoils one case, which it must find.
+
+Floorplan
+~~~~~~~~~
+
+The outline is given as numbers. ``CORE_SITES`` (4230) and ``CORE_ROWS``
+(564) in ``flow/config.mk`` give a core of 228.420 x 152.280 um at (3.240,
+2.160) in the 234.90 x 156.60 um die, as in release 1.2. The 937.5 ps
+netlist has 6,149.4 um2 of standard cells (release 1.2: 6,162.9), so it
+starts at (6,149.4 + 12,640.3) / 34,783.8 = 54.02%. We allow at most 57%, a
+utilization at which release 1.1's placement after repair routed without
+overflow.
+
+The floorplan check (``flow/check_floorplan.py``) holds the die, the core
+and every signal pin to release 1.2's pin table (``flow/pins_rel12.txt``,
+427 pins, written by ``flow/pin_table.py`` from release 1.2's abstract),
+and the starting utilization to at most 57%. Its negative run plants ten
+faults, and the check must name every one.
+
+First timing step
+~~~~~~~~~~~~~~~~~
+
+As a first step we timed release 1.2's routed database and its sign-off
+parasitics with the 937.5 ps constraints, with the failing endpoints
+sorted by class (``flow/timing_classes.tcl``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - class, worst path
+     - setup at SS
+     - hold at FF
+   * - redirect port, ``redir_tag`` to ``u_history.redirect_select[15]``
+     - -57.9 ps, 10 endpoints fail
+     - +22.5 ps
+   * - restore, ``u_history.redirect_select[13]`` to
+       ``u_history.global_history[169]``
+     - +63.2 ps
+     - +16.0 ps
+   * - history loop, ``u_history.has_first`` to
+       ``u_history.global_history[231]``
+     - +183.6 ps
+     - passes
+   * - SRAM outputs, clock trees, training
+     - pass
+     - pass
+
+Every failing endpoint is a redirect port path into a
+``redirect_select`` register. The worst one at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - stage
+     - ps
+   * - mean clock arrival at the registers
+     - 283.7
+   * - input delay outside the block
+     - 580
+   * - ``HB4xp67`` hold delay cell at the input, put in at placement
+     - 101.9
+   * - port buffer ``BUFx2``
+     - 46.8
+   * - select fanout buffer
+     - 44.3
+   * - ``AND4`` decode
+     - 18.2
+   * - ``HB4xp67`` at the register's ``D``, put in by the ECO stage
+     - 106.7
+   * - data path inside the block, in all
+     - 320.6
+   * - clock at the capturing register, behind the redirect gate and four
+       delay buffers of the tree
+     - 243.7
+
+Of the 320.6 ps inside the block, 208.6 ps are hold delay cells, and the
+register takes its clock 40 ps ahead of the mean, which costs 40 ps of the
+325.5 ps derived above. Without the cells the path inside the block is
+112.0 ps, and they are not needed for hold: ``redirect_select[3]``, which
+has none, keeps +24.9 ps of hold at FF. So the miss is not in the RTL, and we fix it in the flow. Placement used to
+repair hold on paths from the data input ports too. It times them against
+an ideal clock, before the tree, and a delay cell put in then stays after
+the tree clocks the register early. Placement now leaves those paths
+alone, and their hold is repaired once the tree is built, where
+``repair_timing`` keeps setup. The ECO stage gives a delay cell only to an
+endpoint with 100 ps of setup to spare.
+
+No RTL change was made for the grade, because no report called for one.
+The restore path and the loop keep their margins at 937.5 ps. The select
+bits of the redirect also drive the checkpoint file's 16-to-1 selection of
+418 bits, so a fix on the redirect port could move its wire into the
+restore path. ``flow/timing_classes.tcl`` therefore reports the restore
+path as its own class beside the loop in every run.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` builds release 2.0 from an empty build folder and runs
+``signoff/bpu_1067.toml`` and then ``signoff/bpu.toml`` on the same build,
+followed by the own checks at 937.5 ps on the parasitics of the first run.
+It passes when both configurations give SIGNOFF PASS and every own check
+passes. Releases 1.1 and 1.2 are rebuilt from their release commit f3eec3c
+with that commit's ``make signoff``.
