@@ -11,7 +11,8 @@ made: every closure run from clean-3 on holds the spares and passes
 sign-off, its ECO stage adds and routes cells on the routed database, and
 the clock check reads that run's sign-off parasitics (clean-5 for release
 1.1). The plan of release 1.2, a metal-only ECO, was reviewed in the same
-way (E1 to E5, below), and its runs added E6 to E10.
+way (E1 to E5, below), and its runs added E6 to E10. The plan of release 2.0
+followed (G1 to G5), and its work added G6 and G7.
 
 .. list-table::
    :header-rows: 1
@@ -247,8 +248,8 @@ way (E1 to E5, below), and its runs added E6 to E10.
 Release 1.2
 -----------
 
-The release 1.2 plan changes the path bits (the bpu interface, Release
-1.2) by rewiring spare gates on release 1.1's routed database. The review
+The release 1.2 plan changes the path bits (the bpu interface, Number
+formats and hashes) by rewiring spare gates on release 1.1's routed database. The review
 worked the plan through the released design by reading. The change itself
 held: ``block_addr_low`` feeds only the index-stage copies, the
 checkpoint's stored bits and the redirect's path bits, no metadata carries
@@ -371,3 +372,83 @@ clock gate opens. E6 to E10 came up in the runs themselves.
      - clean-8 showed it; in clean-9, the clean run with the fix, the own
        checks of release 1.2 ran alone (runs/rel12.rst)
 
+Release 2.0
+-----------
+
+The release 2.0 plan (the bpu design specification, Release 2.0) closes
+release 1.2's function at 937.5 ps, with one macro for both speed grades.
+It was reviewed the same way, by working cases through it, and the review
+found G1 to G5. G6 and G7 came up while the plan was carried out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The locked traces hold at 1,066.6 ps only. At 937.5 ps a register
+       read in traffic lands on another core cycle, because ``csr_clk`` is
+       asynchronous and unchanged, so ``csr_rdata`` mismatches and the
+       grade's power would come from a cut-short run.
+     - serious
+     - The case generator takes a period and writes ``tests/cases_1067/``
+       at 937.5 ps, which ``design_1067.json`` passes with ``+cases``. At
+       1,066.6 ps the generator must reproduce ``tests/cases/`` byte for
+       byte.
+     - the grade's bench and power in sign-off (``signoff/bpu_1067.toml``),
+       and ``make cases-check`` in CI with its negative run
+   * - G2
+     - A fix of the redirect port could move its wire into the restore
+       path, because the select bits drive the checkpoint file's 16-to-1
+       selection of 418 bits.
+     - serious
+     - The first timing step measures the restore path as its own class,
+       and the fix is chosen from both figures with the stages read. The
+       miss lay in hold delay cells, so the fix is in the flow and the RTL
+       is unchanged (restore +63.2 ps at SS).
+     - the first timing step's table in the run records, and the restore
+       path reported beside the loop in every later run
+   * - G3
+     - One functional SDC cannot serve both configurations. Scan budgets
+       stated in ns would fail at the other period, and the loop check
+       would judge the wrong period.
+     - moderate
+     - An SDC for each period around the common file, with the scan
+       budgets given as a share of the period.
+     - both configurations' ``sdc`` checks in sign-off
+   * - G4
+     - Release 2.0's lock fails the lock check of the old releases.
+     - serious
+     - Releases 1.1 and 1.2 are rebuilt in a checkout whose lock folder
+       holds only ``signoff/bpu.limits.toml``, and the README says how.
+     - the README's note on rebuilding releases 1.1 and 1.2, with the lock
+       check run at f3eec3c with each lock
+   * - G5
+     - The floorplan check's utilization window (-3.2% to +2.5% around
+       54%) would fail a netlist for the grade that upsized by a few
+       percent, although the outline is right.
+     - moderate
+     - The check holds the outline and pins to release 1.2's and bounds the
+       starting utilization at 57%.
+     - the floorplan check in CI with its negative run
+   * - G6
+     - The own history-loop check extracted its own parasitics. On release
+       1.2's routed database it read 487.3 ps at 1,066.6 ps, where
+       sign-off's SS parasitics give 312.7 ps for the same paths
+       (``has_first`` to ``global_history[231]``), 175 ps kinder.
+     - moderate
+     - The check reads sign-off's SS parasitics, as the clock tree check
+       does.
+     - the own history-loop check on sign-off's parasitics in the clean
+       ``make signoff``
+   * - G7
+     - At 937.5 ps the crossing bound of 1000 ps was over one core period,
+       so the seed bits were no longer sure to reach their first stages
+       within one core sample of each other.
+     - moderate
+     - The bound is 900 ps.
+     - sign-off's timing and crossings checks at both periods
