@@ -112,11 +112,26 @@ foreach path $paths {
   }
 }
 
-# Worst slack of the loop and the restore path, failing or not
-set restore_paths [find_timing_paths -path_delay $side -from [get_cells $restore_from] -to [get_cells u_history.*] \
-  -group_path_count 1 -endpoint_path_count 1]
-set loop_paths [find_timing_paths -path_delay $side -from [get_cells $loop_from] -to [get_cells $loop_to] \
-  -group_path_count 1 -endpoint_path_count 1]
+# Worst slack of the loop and the restore path, failing or not. The full
+# reports give the stages of each path.
+proc worst_of {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  if {![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
+    return "none found"
+  }
+  regexp {Startpoint: (\S+)} $text -> start
+  regexp {Endpoint: (\S+)} $text -> end
+  return [format "%.1f ps, %s -> %s" $slack $start $end]
+}
+set fields {-format full_clock_expanded -fields {fanout capacitance slew} -digits 1}
+report_checks -path_delay $side -from [get_cells $restore_from] -to [get_cells u_history.*] {*}$fields \
+  > $::env(CLASS_OUT).restore
+report_checks -path_delay $side -from [get_cells $loop_from] -to [get_cells $loop_to] {*}$fields \
+  > $::env(CLASS_OUT).loop
+report_checks -path_delay $side -from [get_ports redir_*] {*}$fields > $::env(CLASS_OUT).redirect
+report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -digits 1 > $::env(CLASS_OUT).worst
 
 set out [open $::env(CLASS_OUT) w]
 puts $out [format "%s %s slack, failing endpoints by class" $corner [expr {$side eq "max" ? "setup" : "hold"}]]
@@ -125,20 +140,8 @@ foreach class [lsort [array names count]] {
   puts $out [format "%-14s %8d %10.1f  %s" $class $count($class) $worst($class) $example($class)]
 }
 puts $out [format "%-14s %8d" total [llength $paths]]
-foreach {name list} [list restore $restore_paths loop $loop_paths] {
-  if {[llength $list]} {
-    set path [lindex $list 0]
-    puts $out [format "worst %s path: %.1f ps, %s -> %s" $name [get_property $path slack] \
-      [owner [get_property $path startpoint]] [owner [get_property $path endpoint]]]
-  } else {
-    puts $out "worst $name path: none found"
-  }
+foreach name {restore loop redirect} {
+  puts $out "worst $name path: [worst_of $::env(CLASS_OUT).$name]"
 }
 close $out
 
-# Full reports of the worst restore and redirect port paths, for their stages
-report_checks -path_delay $side -from [get_cells $restore_from] -to [get_cells u_history.*] \
-  -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 > $::env(CLASS_OUT).restore
-report_checks -path_delay $side -from [get_ports redir_*] -format full_clock_expanded \
-  -fields {fanout capacitance slew} -digits 1 > $::env(CLASS_OUT).redirect
-report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -digits 1 > $::env(CLASS_OUT).worst
