@@ -107,7 +107,7 @@ $(FLOW_DIR)/3_3_place.odb: $(FLOW_DIR)/3_3_place.md5 | $(KIT_LIBS)
 
 # Checks
 signoff-early: $(FLOW_DIR)/3_2_gpl.odb
-	signoff run signoff/bpu.toml --early $(FLOW_DIR)/3_2_gpl.odb --out $(FLOW_DIR)/signoff_early
+	signoff run signoff/bpu_1067.toml --early $(FLOW_DIR)/3_2_gpl.odb --out $(FLOW_DIR)/signoff_early
 
 check-floorplan: $(FLOW_DIR)/3_2_gpl.odb
 	openroad -no_init -no_splash -exit -python flow/check_floorplan.py \
