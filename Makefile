@@ -12,19 +12,18 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/checks.mk
 include flow/views.mk
-include flow/rel12.mk
 
 # Landing checks
-# The RTL checks of the sign-off tool on release 1.1 and on release 1.2's
-# patched copy, beside the flow through global placement with its floorplan
-# and constraint checks, then the negative runs of the bench, the
-# floorplan check and make signoff's verdict step.
-CI_CHECKS       := lock,design,bench
-CI_REL12_CHECKS := lock,design,bench,coverage,mutants
+# The RTL checks of the sign-off command at both periods beside the flow
+# through global placement, then the traces against their generator and the
+# negative runs of the bench, the floorplan check, make signoff's verdict
+# step and the trace comparison.
+CI_1067_CHECKS := lock,design,bench,coverage,mutants
+CI_CHECKS      := lock,design,bench
 
 ci:
 	$(MAKE) -j 2 ci-rtl ci-flow
-	$(MAKE) bench-negative check-floorplan-negative signoff-verdict-negative
+	$(MAKE) cases-check bench-negative check-floorplan-negative signoff-verdict-negative cases-check-negative
 
 define signoff_partial
 	@mkdir -p build/signoff
@@ -33,6 +32,6 @@ define signoff_partial
 	  test $$status -eq 0 && tail -n 1 build/signoff/ci_$(1).log | grep -q '^SIGNOFF PARTIAL'
 endef
 
-ci-rtl: rel12-src
+ci-rtl:
+	$(call signoff_partial,bpu_1067,$(CI_1067_CHECKS))
 	$(call signoff_partial,bpu,$(CI_CHECKS))
-	$(call signoff_partial,bpu_rel12,$(CI_REL12_CHECKS))

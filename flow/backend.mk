@@ -28,6 +28,12 @@ ECO_HOLD_MARGIN  := 12
 ECO_MAX_SLEW     := 300
 ECO_HOLD_CELL    := HB4xp67_ASAP7_75t_R
 
+# Metal ECO on spare gates (flow/metal_eco.tcl, flow/netlist_diff.py)
+# Legs over 50 um are routed at twice the layer spacing. Release 1.2's ECO
+# left a 113 um leg at 323.7 ps of slew against the 320 ps limit without it.
+METAL_NDR_MIN_UM  := 50
+METAL_NDR_SPACING := *2
+
 # Finish and stream
 FILL_CELLS    := $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 RCX_RULES     := $(PLATFORM_DIR)/rcx_patterns.rules
@@ -38,11 +44,11 @@ KLAYOUT       ?= klayout
 
 # Hand-off and checks
 VIEWS_DIR     := build/views
-SIGNOFF_DIR   := build/signoff/bpu
+SIGNOFF_DIR   := build/signoff/bpu_1067
 CHECK_DIR     := $(FLOW_DIR)/checks
 FINAL         := 7_eco
 
-export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MAX_SLEW ECO_HOLD_CELL ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN DROUTE_END_ITER
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_MAX_SLEW ECO_HOLD_CELL METAL_NDR_MIN_UM METAL_NDR_SPACING ROUTE_SETUP_MARGIN ROUTE_SLEW_MARGIN ROUTE_CAP_MARGIN DROUTE_END_ITER
 export CLOCK_VT CLOCK_GATE_CELL CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER FILL_CELLS RCX_RULES KLAYOUT_TECH STREAM_SCRIPT GDS_FILES KLAYOUT VIEWS_DIR CHECK_DIR PLATFORM_DIR
 
 .PHONY: picture tree cts grt route final gds eco views checks signoff
@@ -153,47 +159,74 @@ checks: $(addprefix $(FLOW_DIR)/$(FINAL),.odb .v) | $(KIT_LIBS)
 
 # Full rebuild, sign-off and own checks
 # The build starts from nothing so that no output of an older run is signed
-# off. Release 1.1's database is built and judged with signoff/bpu.toml;
-# release 1.2's metal ECO on it is judged with signoff/bpu_rel12.toml. The
-# two branches run side by side once release 1.1's database stands, and each
-# runs its own checks even when its sign-off fails. The verdicts are
-# collected in build/signoff/results.
+# off. Release 2.0's build is judged at 937.5 ps with signoff/bpu_1067.toml
+# and at 1066.6 ps with signoff/bpu.toml, then the own checks run on the
+# parasitics of the 937.5 ps run. Every step runs even when one before it
+# fails, and the verdicts are collected in build/signoff/results.
 # SIGNOFF_ARGS passes --record after a change that moves the recorded figures.
 SIGNOFF_ARGS    ?=
 SIGNOFF_RESULTS := build/signoff/results
+SIGNOFF_NAMES   := bpu_1067 bpu
 
-.PHONY: signoff-base signoff-rel12
+.PHONY: signoff-runs signoff-release stage-times
 
 signoff:
-	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(REL12_DIR) $(SIGNOFF_RESULTS)
-	-$(MAKE) -j 2 -k signoff-base signoff-rel12
+	rm -rf $(FLOW_DIR) $(VIEWS_DIR) $(SIGNOFF_RESULTS)
+	-$(MAKE) -k signoff-runs
+	-@$(MAKE) --no-print-directory stage-times
 	@$(MAKE) --no-print-directory signoff-verdict
 
+# The two configurations run one after the other, each at the pinned thread
+# count. Each run already spreads its tools over those threads, and side by
+# side the two would hold two extractions and two LVS runs in memory at once.
+define signoff_config
+	@mkdir -p $(SIGNOFF_RESULTS)
+	signoff run signoff/$(1).toml -j $(NUM_THREADS) $(2) 2>&1 | tee $(SIGNOFF_RESULTS)/$(1)$(3).log; \
+	  echo "$(1): $$(tail -n 1 $(SIGNOFF_RESULTS)/$(1)$(3).log)" > $(SIGNOFF_RESULTS)/$(1)$(3).txt
+endef
+
+signoff-runs: views
+	$(call signoff_config,bpu_1067,$(SIGNOFF_ARGS))
+	$(call signoff_config,bpu,$(SIGNOFF_ARGS))
+	if $(MAKE) --no-print-directory checks > $(SIGNOFF_RESULTS)/bpu_1067_checks.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
+	  cat $(SIGNOFF_RESULTS)/bpu_1067_checks.log; echo "bpu_1067 own checks: $$verdict" > $(SIGNOFF_RESULTS)/bpu_1067_checks.txt
+
+# Stage times of the build, in the order of the flow
+stage-times:
+	@test -n "$(wildcard $(LOG_DIR)/*.time)" || { echo "stage-times: no stage times in $(LOG_DIR)"; exit 1; }
+	@mkdir -p $(SIGNOFF_RESULTS)
+	cat $(sort $(wildcard $(LOG_DIR)/*.time)) \
+	  | awk '{ print; total += $$2 } END { print "total: " total " s" }' > $(SIGNOFF_RESULTS)/stage_times.txt
+	@cat $(SIGNOFF_RESULTS)/stage_times.txt
+
 # The verdict of make signoff: each configuration's last line must be its
-# SIGNOFF PASS (the line goes on with the counts) and each branch's own
-# checks must pass; a missing or empty result fails.
+# SIGNOFF PASS (the line goes on with the counts) and the own checks must
+# pass. A missing or empty result fails.
 .PHONY: signoff-verdict signoff-verdict-negative
 signoff-verdict:
-	@cat $(SIGNOFF_RESULTS)/*.txt 2>/dev/null || true
-	@for name in bpu bpu_rel12; do \
+	@cat $(addprefix $(SIGNOFF_RESULTS)/,$(addsuffix .txt,$(SIGNOFF_NAMES)) bpu_1067_checks.txt) 2>/dev/null || true
+	@for name in $(SIGNOFF_NAMES); do \
 	  grep -q "^$$name: SIGNOFF PASS $$name: " $(SIGNOFF_RESULTS)/$$name.txt 2>/dev/null || { echo "make signoff: $$name did not pass sign-off"; exit 1; }; \
-	  grep -qx "$$name own checks: PASS" $(SIGNOFF_RESULTS)/$${name}_checks.txt 2>/dev/null || { echo "make signoff: $$name own checks did not pass"; exit 1; }; \
-	done; echo "make signoff: bpu and bpu_rel12 SIGNOFF PASS, own checks PASS"
+	done; \
+	grep -qx "bpu_1067 own checks: PASS" $(SIGNOFF_RESULTS)/bpu_1067_checks.txt 2>/dev/null || { echo "make signoff: bpu_1067 own checks did not pass"; exit 1; }; \
+	echo "make signoff: bpu_1067 and bpu SIGNOFF PASS, own checks PASS"
 
 # The verdict step on a set of passing results, which it must pass, and on
-# copies with one verdict spoiled each time, which it must fail
+# copies with one result spoiled each time, which it must fail. In the
+# swapped copy bpu.txt carries bpu_1067's line.
 VERDICT_NEGATIVE = $(NEGATIVE_DIR)/verdict
 signoff-verdict-negative:
-	@for spoil in none bpu_rel12:SIGNOFF_FAIL bpu_checks:FAIL bpu:missing; do \
-	  dir=$(VERDICT_NEGATIVE)/$${spoil%%:*}; rm -rf $$dir; mkdir -p $$dir; \
+	@for spoil in none bpu:fail bpu_1067:open bpu:swapped bpu_1067_checks:fail bpu_1067:missing bpu_1067_checks:missing; do \
+	  dir=$(VERDICT_NEGATIVE)/$$(echo $$spoil | tr : _); rm -rf $$dir; mkdir -p $$dir; \
+	  echo 'bpu_1067: SIGNOFF PASS bpu_1067: 28 passed' > $$dir/bpu_1067.txt; \
 	  echo 'bpu: SIGNOFF PASS bpu: 28 passed' > $$dir/bpu.txt; \
-	  echo 'bpu own checks: PASS' > $$dir/bpu_checks.txt; \
-	  echo 'bpu_rel12: SIGNOFF PASS bpu_rel12: 29 passed' > $$dir/bpu_rel12.txt; \
-	  echo 'bpu_rel12 own checks: PASS' > $$dir/bpu_rel12_checks.txt; \
+	  echo 'bpu_1067 own checks: PASS' > $$dir/bpu_1067_checks.txt; \
 	  case $$spoil in \
-	    *SIGNOFF_FAIL) echo 'bpu_rel12: SIGNOFF FAIL bpu_rel12: 28 passed, 1 failed: electrical' > $$dir/bpu_rel12.txt ;; \
-	    *:FAIL) echo 'bpu own checks: FAIL' > $$dir/bpu_checks.txt ;; \
-	    *missing) rm $$dir/bpu.txt ;; \
+	    bpu:fail) echo 'bpu: SIGNOFF FAIL bpu: 27 passed, 1 failed: timing' > $$dir/bpu.txt ;; \
+	    bpu_1067:open) echo 'bpu_1067: SIGNOFF OPEN bpu_1067: 27 passed, 1 open: timing' > $$dir/bpu_1067.txt ;; \
+	    bpu:swapped) echo 'bpu: SIGNOFF PASS bpu_1067: 28 passed' > $$dir/bpu.txt ;; \
+	    bpu_1067_checks:fail) echo 'bpu_1067 own checks: FAIL' > $$dir/bpu_1067_checks.txt ;; \
+	    *:missing) rm $$dir/$${spoil%%:*}.txt ;; \
 	  esac; \
 	  if $(MAKE) --no-print-directory SIGNOFF_RESULTS=$$dir signoff-verdict > $$dir.log 2>&1; then status=pass; else status=fail; fi; \
 	  echo "$$spoil: $$status: $$(grep "^make signoff:" $$dir.log)"; \
@@ -201,16 +234,11 @@ signoff-verdict-negative:
 	  if [ $$spoil != none ] && [ $$status = pass ]; then echo "signoff-verdict-negative: FAIL the verdict passed with $$spoil"; exit 1; fi; \
 	done; echo "signoff-verdict-negative: PASS the verdict passed the unspoiled results and failed every spoiled copy"
 
-define signoff_branch
-	@mkdir -p $(SIGNOFF_RESULTS)
-	signoff run signoff/$(1).toml -j $(NUM_THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(SIGNOFF_RESULTS)/$(1).log; \
-	  echo "$(1): $$(tail -n 1 $(SIGNOFF_RESULTS)/$(1).log)" > $(SIGNOFF_RESULTS)/$(1).txt
-	if $(2) > $(SIGNOFF_RESULTS)/$(1)_checks.log 2>&1; then verdict=PASS; else verdict=FAIL; fi; \
-	  cat $(SIGNOFF_RESULTS)/$(1)_checks.log; echo "$(1) own checks: $$verdict" > $(SIGNOFF_RESULTS)/$(1)_checks.txt
-endef
-
-signoff-base: views
-	$(call signoff_branch,bpu,$(MAKE) --no-print-directory checks)
-
-signoff-rel12: rel12-views
-	$(call signoff_branch,bpu_rel12,$(MAKE) --no-print-directory rel12-checks)
+# Release bars on the build as it stands, nothing rebuilt
+signoff-release:
+	$(call signoff_config,bpu_1067,--release $(SIGNOFF_ARGS),_release)
+	$(call signoff_config,bpu,--release $(SIGNOFF_ARGS),_release)
+	@cat $(addprefix $(SIGNOFF_RESULTS)/,$(addsuffix _release.txt,$(SIGNOFF_NAMES)))
+	@for name in $(SIGNOFF_NAMES); do \
+	  grep -q "^$$name: SIGNOFF PASS $$name: " $(SIGNOFF_RESULTS)/$${name}_release.txt || { echo "make signoff-release: $$name did not pass"; exit 1; }; \
+	done; echo "make signoff-release: bpu_1067 and bpu SIGNOFF PASS with the release bars"

@@ -86,3 +86,20 @@ negative-clock_tree: $(NEGATIVE_DIR)/clock_tree.odb
 
 negative-history_loop: $(NEGATIVE_DIR)/history_loop.odb
 	$(call expect_fail,history_loop,env CHECK_ODB=$< $(NEGATIVE_OPENROAD) flow/checks/history_loop.tcl,worst setup slack)
+
+# Netlist comparison of the metal ECO
+# The comparison must fail a changed netlist that no spare gate on a
+# register can make: the flow's own synthesis with the inverter on
+# pred_taken[3] made a buffer, against the final netlist.
+.PHONY: netlist-diff-negative
+netlist-diff-negative: $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/$(FINAL).v | $(KIT_LIBS)
+	@mkdir -p $(NEGATIVE_DIR)/netlist_diff
+	$(PYTHON) flow/checks/spoil_netlist.py $(FLOW_DIR)/1_synth.v 'pred_taken[3]' $(NEGATIVE_DIR)/netlist_diff/spoiled.v
+	@status=0; $(PYTHON) flow/netlist_diff.py $(NEGATIVE_DIR)/netlist_diff/plan.txt $(NEGATIVE_DIR)/netlist_diff/report.txt \
+	  $(FLOW_DIR)/$(FINAL).v $(NEGATIVE_DIR)/netlist_diff/spoiled.v $(SLOW_LIBS) $(MACRO_LIB) > $(NEGATIVE_DIR)/netlist_diff/log.txt 2>&1 || status=$$?; \
+	grep '^FAIL' $(NEGATIVE_DIR)/netlist_diff/log.txt; \
+	if [ $$status -eq 1 ] && grep -q '^FAIL output pred_taken\[3\]: differs' $(NEGATIVE_DIR)/netlist_diff/log.txt; then \
+	  echo "netlist-diff-negative: PASS netlist_diff.py failed the spoiled netlist on pred_taken[3]"; \
+	else \
+	  echo "netlist-diff-negative: FAIL netlist_diff.py exited with $$status, see $(NEGATIVE_DIR)/netlist_diff/log.txt"; exit 1; \
+	fi
