@@ -38,7 +38,7 @@ result below. Nothing is fetched from a registry.
 | command | what it does |
 |---|---|
 | `make bench` | the twelve testbench runs on the RTL in Verilator |
-| `make ci` (`.ci/run`) | the test command: sign-off's lock, design and bench checks on release 1.1 and lock, design, bench, coverage and mutants on release 1.2's patched copy, beside the flow through global placement, the early sign-off run and the floorplan check; then the negative runs of the bench, the floorplan check and make signoff's verdict step |
+| `make ci` (`.ci/run`) | the test command: sign-off's lock, design, bench, coverage and mutants checks on `signoff/bpu_1067.toml` and its lock, design and bench checks on `signoff/bpu.toml`, beside the flow through global placement at 937.5 ps, the early sign-off run and the floorplan check; then the traces against their generator (`make cases-check`) and the negative runs of the bench, the floorplan check, make signoff's verdict step and the trace comparison |
 | `make place` | synthesis to placement, one database a stage in `build/flow` |
 | `make final` | clock trees, routing, filler and GDS |
 | `make views` | the ECO stage on the routed database, then the hand-off views in `build/views` |
@@ -46,11 +46,10 @@ result below. Nothing is fetched from a registry.
 | `make checks-negative` | each own check on a spoiled copy of its input, which it must fail |
 | `make views-check`, `make views-check-negative` | the abstract against the die and the pin plan, and every delay table of the FF Liberty view below the SS view's (`flow/checks/lib_corners.py`); the same checks on a spoiled abstract and on an FF view with one SS table, which they must fail |
 | `make top-timing` | a small top that places the block from its LEF and times its ports from its Liberty, at SS for setup and FF for hold |
-| `make signoff` | a clean rebuild of release 1.1 to its views, `signoff run signoff/bpu.toml` and the own checks; beside them, release 1.2's patch, synthesis, metal ECO and views, `signoff run signoff/bpu_rel12.toml` and the own checks on it; the verdicts in `build/signoff/results`, judged by `make signoff-verdict` (`SIGNOFF_ARGS=--record` after a change that moves the recorded figures) |
+| `make signoff` | a clean rebuild to the views, then on that build `signoff run signoff/bpu_1067.toml` (937.5 ps) and `signoff run signoff/bpu.toml` (1066.6 ps), one after the other, and the own checks on the 937.5 ps run's parasitics; the verdicts and the stage times in `build/signoff/results`, judged by `make signoff-verdict` (`SIGNOFF_ARGS=--record` after a change that moves the recorded figures) |
+| `make signoff-release` | `signoff run --release` on both configurations, on the build as it stands, into `build/signoff/results` |
 | `make signoff-verdict-negative` | the verdict step on results with one verdict spoiled each time, which it must fail, and on an unspoiled set, which it must pass |
-| `make rel12-src`, `make rel12-eco` | release 1.2: the patched copy in `build/rel12/src`, its synthesis, the netlist comparison (`flow/netlist_diff.py`) and the metal ECO (`flow/metal_eco.tcl`) on release 1.1's final database, in `build/rel12/flow` |
-| `make rel12-views`, `make rel12-checks`, `make rel12-views-check`, `make rel12-top-timing` | release 1.2's views in `build/rel12/views`, the own checks, the views check and the test top on them |
-| `make rel12-diff-negative` | the netlist comparison on release 1.1's synthesis with one output inverter made a buffer, which it must fail |
+| `make netlist-diff-negative` | the metal ECO's netlist comparison (`flow/netlist_diff.py`) on the flow's own synthesis with one output inverter made a buffer, against the final netlist, which it must fail |
 | `make power-ss`, `make drop-map` | sign-off's power and drop at SS (`signoff/bpu_power_ss.toml`), and a picture of the static drop of the last sign-off run |
 | `make port-slack` | the block's worst port slack per port group in the last sign-off run's timing (`flow/port_slack.py`), for the integration notes |
 
@@ -139,6 +138,31 @@ the release; its views are those of `make rel12-views` in
 `build/rel12/views`. Release 1.1's worst slack stands (+71.2 ps setup at
 SS, +9.9 ps hold at FF), and the touched paths keep 577 ps of setup or
 more.
+
+## Rebuilding releases 1.1 and 1.2
+
+Releases 1.1 and 1.2 are rebuilt from commit f3eec3c, whose `make signoff`
+builds release 1.1 and then release 1.2's metal ECO on it. Clone the
+repository and check out f3eec3c. The lock of those releases was
+`signoff/bpu.limits.toml` alone, so the lock folder that the sign-off
+command reads beside the checkout must hold only that file, at the same
+path (the current lock's copy is that file). Then run `make signoff` in
+the checkout.
+
+With the current lock in that folder, the lock check fails on the files
+that release 2.0 added or changed. At f3eec3c,
+`signoff run signoff/bpu_rel12.toml --only lock` gave this with the lone
+limits file:
+
+```
+PASS  lock         1 of 1 items passed, 0 s
+```
+
+and this with the current lock:
+
+```
+        fail files: 22 of 31 locked files are missing or changed: signoff/bpu_1067.limits.toml, tb/bpu_tb.sv, tests/cases/clear.core, tests/cases/clear.csr, tests/cases/enable.core and 17 more
+```
 
 ## Status
 
