@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Generate the bench runs: stimulus and expected outputs in tests/cases."""
+"""Generate the bench runs: stimulus and expected outputs for one core_clk period."""
 
 import argparse
 import os
@@ -11,6 +11,7 @@ import bpu_env as env  # noqa: E402
 from bpu_env import bm  # noqa: E402
 
 GENERATOR = "tests/gen_cases.py"
+PERIOD_NS = 1.0666
 
 RUNS = ["workload", "redirect", "reset_core", "reset_csr", "queue_full", "saturation",
         "threshold", "enable", "clear", "index_lag", "seed_reset", "training"]
@@ -673,8 +674,18 @@ def threshold(h):
     # adaptations on the same edge, where the seed wins.
     yield from seed_write(h, 0xFF)
     start(h, env.Program(h.rng, size=40, style="random"), bubble=0.1)
-    loads = [h.software.write(bm.ADDR_SEED, 0xFF, gap=2) for _ in range(6)]
-    yield done(*loads)
+
+    def meets():
+        return sum(1 for _, kind in h.model.events if kind == "seed load with a threshold update")
+
+    # Whether a load lands on a retire's edge depends on how the two clocks
+    # line up. At 937.5 ps none of the first six does, so we send further
+    # groups of six until one meets an adaptation.
+    for _ in range(20):
+        loads = [h.software.write(bm.ADDR_SEED, 0xFF, gap=2) for _ in range(6)]
+        yield done(*loads)
+        if meets():
+            break
 
     # The hold shows only when the adaptation counter has climbed to +7 and
     # one more block mispredicts. Random branches get there after a varying
@@ -682,8 +693,8 @@ def threshold(h):
     deadline = h.core_cycle + 1500
     yield lambda: moves["top"] or h.core_cycle >= deadline
     yield 100
-    meets = sum(1 for _, kind in h.model.events if kind == "seed load with a threshold update")
-    if meets == 0:
+    met = meets()
+    if met == 0:
         raise env.EnvError("no seed load met an adaptation")
     h.software.read(bm.ADDR_THRESHOLD)
     h.software.read(bm.ADDR_SEED)
@@ -692,7 +703,7 @@ def threshold(h):
     if not (moves["up"] and moves["down"] and moves["top"]):
         raise env.EnvError(f"threshold moves {moves}")
     h.notes.append(f"threshold steps: {moves['up']} up, {moves['down']} down, "
-                   f"{moves['top']} held at 255, {meets} seed loads on an adaptation edge")
+                   f"{moves['top']} held at 255, {met} seed loads on an adaptation edge")
 
 
 def enable(h):
@@ -972,22 +983,41 @@ SCENARIOS = {
 }
 
 
-def generate(name, directory):
+def command(period_ns):
+    """Command line named in each file's header, with the period only when it is not the default."""
+    if period_ns == PERIOD_NS:
+        return GENERATOR
+    return f"{GENERATOR} --period-ns {period_ns:g}"
+
+
+def default_folder(period_ns):
+    """tests/cases at the default period, else tests/cases_MHZ (tests/cases_1067 at 0.9375 ns)."""
+    name = "cases" if period_ns == PERIOD_NS else f"cases_{round(1000 / period_ns)}"
+    return os.path.join(os.path.dirname(os.path.abspath(__file__)), name)
+
+
+def generate(name, directory, period_ns=PERIOD_NS):
     scenario, seed = SCENARIOS[name]
-    h = env.Harness(name, seed=seed)
+    h = env.Harness(name, seed=seed, period_ns=period_ns)
     h.run(scenario)
-    h.write_files(directory, GENERATOR)
+    h.write_files(directory, command(period_ns))
     return h
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases"))
+    parser.add_argument("--period-ns", type=float, default=PERIOD_NS,
+                        help=f"core_clk period in ns (default {PERIOD_NS})")
+    parser.add_argument("--out", help="output folder (default tests/cases, or tests/cases_MHZ "
+                        "at another period)")
     parser.add_argument("runs", nargs="*", default=RUNS + NEGATIVE_RUNS)
     args = parser.parse_args()
-    os.makedirs(args.out, exist_ok=True)
+    if args.period_ns <= 0:
+        parser.error("--period-ns must be positive")
+    out = args.out or default_folder(args.period_ns)
+    os.makedirs(out, exist_ok=True)
     for name in args.runs:
-        h = generate(name, args.out)
+        h = generate(name, out, args.period_ns)
         print(f"{name}: {h.core_cycle} core cycles, {h.csr_cycle} register cycles, "
               f"{h.model.counters[bm.ADDR_PREDICTIONS]} predictions, "
               f"{h.model.counters[bm.ADDR_REDIRECTS]} redirects, "
