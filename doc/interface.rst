@@ -617,7 +617,8 @@ Core domain, on each ``core_clk`` edge when not in reset, with ``req_s``,
    if clear_cmd & !clear pending & the last clear token is chosen: clear_cmd = 0; ack = 1
    if csr_rst_s: clear_cmd = 0
    if ack & !req_s: ack = 0
-   seed_stable = seed_s when seed_s has had the same value on three edges in a row
+   seed samples = seed_s, registered on each edge, three deep
+   seed_stable = the newest seed sample when all three samples agree
 
 The conditions use the values registered before the edge. A clear command
 taken while a clear runs is acknowledged at the end of the next clear, which

@@ -200,7 +200,7 @@ class Bpu:
         self.csr_rst_s1 = self.csr_rst_s2 = 1
         self.en_s1 = self.en_s2 = 1
         self.seed_s1 = self.seed_s2 = None
-        self.seed_d1 = self.seed_d2 = None
+        self.seed_d1 = self.seed_d2 = self.seed_d3 = None
         self.seed_stable = None
 
         self.weights = [[None] * ROWS for _ in range(self.num_features)]
@@ -339,7 +339,7 @@ class Bpu:
         csr_reset_level = 1 if self.csr_in_reset() else 0
         enable_level = self.enable
         seed_level = self.seed
-        old_seed_s2, old_seed_d1, old_seed_d2 = self.seed_s2, self.seed_d1, self.seed_d2
+        old_seed_s2, old_seed_d1, old_seed_d2, old_seed_d3 = self.seed_s2, self.seed_d1, self.seed_d2, self.seed_d3
         old_seed_stable = self.seed_stable
         old_req_s2, old_csr_rst_s2, old_en_s2 = self.req_s2, self.csr_rst_s2, self.en_s2
 
@@ -349,11 +349,14 @@ class Bpu:
         self.req_s2, self.req_s1 = self.req_s1, req_level
         self.csr_rst_s2, self.csr_rst_s1 = self.csr_rst_s1, csr_reset_level
         self.en_s2, self.en_s1 = self.en_s1, enable_level
+        self.seed_d3 = old_seed_d2
         self.seed_d2 = old_seed_d1
         self.seed_d1 = old_seed_s2
         self.seed_s2, self.seed_s1 = self.seed_s1, seed_level
-        if old_seed_s2 is not None and old_seed_s2 == old_seed_d1 == old_seed_d2:
-            self.seed_stable = old_seed_s2
+        # The filter compares three registered samples of seed_s, as csr.sv does,
+        # so seed_stable follows seed_s one edge later than the samples alone would
+        if old_seed_d1 is not None and old_seed_d1 == old_seed_d2 == old_seed_d3:
+            self.seed_stable = old_seed_d1
 
         if in_reset:
             self._reset_core_state()
