@@ -12,7 +12,7 @@ sign-off, its ECO stage adds and routes cells on the routed database, and
 the clock check reads that run's sign-off parasitics (clean-5 for release
 1.1). The plan of release 1.2, a metal-only ECO, was reviewed in the same
 way (E1 to E5, below), and its runs added E6 to E10. The plan of release 2.0
-followed (G1 to G5), and its work added G6 and G7.
+followed (G1 to G5), and its work added G6 to G8.
 
 .. list-table::
    :header-rows: 1
@@ -378,7 +378,7 @@ Release 2.0
 The release 2.0 plan (the bpu design specification, Release 2.0) closes
 release 1.2's function at 937.5 ps, with one macro for both speed grades.
 It was reviewed the same way, by working cases through it, and the review
-found G1 to G5. G6 and G7 came up while the plan was carried out.
+found G1 to G5. G6 to G8 came up while the plan was carried out.
 
 .. list-table::
    :header-rows: 1
@@ -452,3 +452,17 @@ found G1 to G5. G6 and G7 came up while the plan was carried out.
      - moderate
      - The bound is 900 ps.
      - sign-off's timing and crossings checks at both periods
+   * - G8
+     - The reference model took its stable seed from the synchronized seed
+       and two delayed copies, one core edge ahead of the RTL, which
+       compares three registered samples. At 1,066.6 ps no core reset of
+       the seed_reset run ends on that edge, but at 937.5 ps two of them
+       do, and the 937.5 ps traces expected THRESHOLD 0x80 where the RTL
+       loads 0x7F (csr cycle 638).
+     - moderate
+     - The model and the interface's pseudo-code follow the released RTL's
+       three registered samples. The 1,066.6 ps traces are unchanged byte
+       for byte, and at 937.5 ps only the seed_reset run's register file
+       changes.
+     - the seed_reset run at 937.5 ps in the bench of
+       ``signoff/bpu_1067.toml``, and ``make cases-check``
