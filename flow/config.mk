@@ -93,11 +93,15 @@ HOLD_MARGIN   := 15
 SETUP_MARGIN  := 0
 
 # Spare gates for metal ECOs (flow/spares.tcl): two sets beside the index
-# registers, two beside the global history, and one set in each of four
-# groups along the logic band
+# registers, two beside the global history, one beside the request
+# registers, and one set in each of three groups along the logic band, 64
+# gates in all. Release 1.2's metal ECO found no spare near the request
+# registers, at the top of the band below the SRAM channels, and had to
+# route 113 um legs from the band.
 SPARE_KINDS   := XOR2x2 XNOR2x2 AO22x2 AOI22x1 NAND2x2 NOR2x2 INVx2 BUFx4
 SPARE_VT      := SL
 SPARE_LOOP_SETS := 2
-SPARE_BAND_GROUPS := 4
+SPARE_BAND_GROUPS := 3
 SPARE_INDEX_PATTERN := u_history.index*
 SPARE_HISTORY_PATTERN := u_history.global_history*
+SPARE_REQUEST_PATTERN := u_front.request_addr*

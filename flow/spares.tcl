@@ -11,8 +11,9 @@
 #
 # SPARE_KINDS: master base names; SPARE_VT: their Vt suffix
 # SPARE_LOOP_SETS: sets of kinds beside the index registers and beside the
-# global history; SPARE_BAND_GROUPS: further groups of one set, spread along
-# the middle of the logic band.
+# global history; SPARE_REQUEST_PATTERN: one set beside the request
+# registers; SPARE_BAND_GROUPS: further groups of one set, spread along the
+# middle of the logic band.
 
 set spare_block [ord::get_db_block]
 set spare_db [ord::get_db]
@@ -98,6 +99,9 @@ lassign [spare_centre $::env(SPARE_HISTORY_PATTERN)] history_x history_y history
 puts $spare_report "global history: $history_count instances matching $::env(SPARE_HISTORY_PATTERN)"
 incr spare_total [spare_group history $history_x $history_y $::env(SPARE_LOOP_SETS)]
 
+lassign [spare_centre $::env(SPARE_REQUEST_PATTERN)] request_x request_y request_count
+puts $spare_report "request registers: $request_count instances matching $::env(SPARE_REQUEST_PATTERN)"
+incr spare_total [spare_group request $request_x $request_y 1]
 # The rest along the middle of the logic band, between the core's south edge
 # and the lowest SRAM
 set core [$spare_block getCoreArea]
