@@ -69,7 +69,9 @@ Views
    * - SDC
      - ``make views``
      - the block's constraints as timed here, ``bpu.sdc`` for the
-       functional mode and ``bpu_shift.sdc`` for the shift mode
+       functional mode at the flow's period (937.5 ps from release 2.0),
+       ``bpu_1066.sdc`` for the functional mode at 1066.6 ps and
+       ``bpu_shift.sdc`` for the shift mode
    * - scan chains
      - ``make views``
      - each chain's flops in order from ``scan_in`` to ``scan_out``, with

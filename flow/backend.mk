@@ -112,7 +112,7 @@ picture: $(FLOW_DIR)/$(FINAL).odb
 # Hand-off views from the design after the ECO
 VIEWS := $(addprefix $(VIEWS_DIR)/bpu,.lef .v .sdc _shift.sdc _model.sdc _ss.spef _ff.spef .gds)
 
-views: $(VIEWS) $(VIEWS_DIR)/bpu_ss.lib $(VIEWS_DIR)/bpu_ff.lib $(VIEWS_DIR)/bpu_scan_chains.txt
+views: $(VIEWS) $(VIEWS_DIR)/bpu_1066.sdc $(VIEWS_DIR)/bpu_ss.lib $(VIEWS_DIR)/bpu_ff.lib $(VIEWS_DIR)/bpu_scan_chains.txt
 
 $(VIEWS_DIR)/bpu_scan_chains.txt: $(FLOW_DIR)/$(FINAL).odb
 	@mkdir -p $(@D)
@@ -121,6 +121,11 @@ $(VIEWS_DIR)/bpu_scan_chains.txt: $(FLOW_DIR)/$(FINAL).odb
 $(VIEWS) &: $(addprefix $(FLOW_DIR)/$(FINAL),.odb .v .gds) flow/views.tcl | $(KIT_LIBS)
 	@mkdir -p $(VIEWS_DIR)
 	$(call run_tool,8_views,env VIEW_STEP=abstract VIEW_SOURCE=$(FINAL) $(OPENROAD) flow/views.tcl)
+
+# The same layout at the 1066.6 ps grade needs only its own functional SDC.
+$(VIEWS_DIR)/bpu_1066.sdc: $(FLOW_DIR)/$(FINAL).odb $(FUNC_SDC_1066) flow/views.tcl | $(KIT_LIBS)
+	@mkdir -p $(@D)
+	$(call run_tool,8_views_1066,env VIEW_STEP=1066 VIEW_SOURCE=$(FINAL) $(OPENROAD) flow/views.tcl)
 
 $(VIEWS_DIR)/bpu_%.lib: $(VIEWS_DIR)/bpu_model.sdc $(VIEWS_DIR)/bpu_%.spef flow/views.tcl | $(KIT_LIBS)
 	$(call run_tool,8_views_$*,env VIEW_STEP=$* VIEW_SOURCE=$(FINAL) $(OPENROAD) flow/views.tcl)

@@ -7,6 +7,7 @@ NUM_THREADS   := 8
 FLOW_DIR      := build/flow
 RTL_FILES     ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 FUNC_SDC      := constraints/bpu_func.sdc
+FUNC_SDC_1066 := constraints/bpu_func_1066.sdc
 SHIFT_SDC     := constraints/bpu_shift.sdc
 
 # Kit

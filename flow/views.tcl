@@ -1,4 +1,4 @@
-# Hand-off views of bpu: abstract, netlist, parasitics and constraints, or one corner's Liberty
+# Hand-off views of bpu: abstract, netlist, parasitics and constraints, one more SDC, or one corner's Liberty
 set flow_dir $::env(FLOW_DIR)
 set views_dir $::env(VIEWS_DIR)
 set top $::env(DESIGN_TOP)
@@ -62,15 +62,16 @@ if {$step eq "abstract"} {
   # session on the same database reads the shift SDC.
   exec env VIEW_STEP=shift [info nameofexecutable] -no_init -no_splash -exit \
     -threads $::env(NUM_THREADS) [info script] >@ stdout 2>@ stderr
-} elseif {$step eq "shift"} {
+} elseif {$step in {shift 1066}} {
+  # Shift mode, or the functional mode of the 1066.6 ps grade
   foreach lib $::env(SLOW_LIBS) {
     read_liberty $lib
   }
   read_liberty $::env(MACRO_LIB)
   read_db $flow_dir/$::env(VIEW_SOURCE).odb
   set ::clock_tree_built 1
-  read_sdc $::env(SHIFT_SDC)
-  write_sdc -no_timestamp $views_dir/${top}_shift.sdc
+  read_sdc [expr {$step eq "shift" ? $::env(SHIFT_SDC) : $::env(FUNC_SDC_1066)}]
+  write_sdc -no_timestamp $views_dir/${top}_$step.sdc
 } else {
   # One corner per session
   # With both corners loaded, the fast model would take the slow
