@@ -102,7 +102,7 @@ rel12-views-check: rel12-views
 	$(REL12_MAKE) views-check
 
 rel12-top-timing: rel12-views
-	$(REL12_MAKE) TOP_DIR=$(REL12_DIR)/top top-timing port-slack
+	$(REL12_MAKE) TOP_DIR=$(REL12_DIR)/top PORT_SLACK_DIRS=build/signoff/bpu_rel12 top-timing port-slack
 
 # The netlist comparison must fail a changed netlist that no spare gate on
 # a register can make: release 1.1's own synthesis with the inverter on

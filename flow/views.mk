@@ -3,7 +3,7 @@
 VIEWS_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
 TOP_DIR        := build/top
 
-.PHONY: views-check views-check-negative top-place top-timing
+.PHONY: views-check views-check-negative top-place top-timing top-timing-937 top-timing-1066
 
 # Abstract against the die and the pin plan
 # and the fast Liberty view against the slow one (flow/checks/lib_corners.py)
@@ -66,20 +66,35 @@ $(TOP_DIR)/bpu_top.odb: $(TOP_DIR)/bpu_top.v $(VIEWS_DIR)/bpu.lef flow/top/top_p
 	  || { tail -n 20 $(TOP_DIR)/top_place.log; exit 1; }
 	cat $(TOP_DIR)/top_place.txt
 
-top-timing: $(TOP_DIR)/bpu_top.odb $(VIEWS_DIR)/bpu_ss.lib $(VIEWS_DIR)/bpu_ff.lib flow/top/bpu_top.sdc flow/top/top_timing.tcl | $(KIT_LIBS)
-	rm -f $(TOP_DIR)/top_timing*.txt
-	env TOP_STEP=ss TOP_DIR=$(TOP_DIR) $(VIEWS_OPENROAD) flow/top/top_timing.tcl > $(TOP_DIR)/top_timing_ss.log 2>&1 \
-	  || { tail -n 20 $(TOP_DIR)/top_timing_ss.log; exit 1; }
-	env TOP_STEP=ff TOP_DIR=$(TOP_DIR) $(VIEWS_OPENROAD) flow/top/top_timing.tcl > $(TOP_DIR)/top_timing_ff.log 2>&1 \
-	  || { tail -n 20 $(TOP_DIR)/top_timing_ff.log; exit 1; }
-	env TOP_STEP=table TOP_DIR=$(TOP_DIR) $(VIEWS_OPENROAD) flow/top/top_timing.tcl
+# The one block serves both grades, so the top is timed at each core period,
+# with its results in top_timing_937*.txt and top_timing_1066*.txt.
+top-timing: top-timing-937 top-timing-1066
+
+top-timing-937:  TOP_PERIOD := 937.5
+top-timing-1066: TOP_PERIOD := 1066.6
+
+top-timing-937 top-timing-1066: $(TOP_DIR)/bpu_top.odb $(VIEWS_DIR)/bpu_ss.lib $(VIEWS_DIR)/bpu_ff.lib flow/top/bpu_top.sdc flow/top/top_timing.tcl | $(KIT_LIBS)
+	rm -f $(TOP_DIR)/$(subst -,_,$@)*.txt
+	env TOP_STEP=ss TOP_PERIOD=$(TOP_PERIOD) TOP_DIR=$(TOP_DIR) $(VIEWS_OPENROAD) flow/top/top_timing.tcl \
+	  > $(TOP_DIR)/$(subst -,_,$@)_ss.log 2>&1 || { tail -n 20 $(TOP_DIR)/$(subst -,_,$@)_ss.log; exit 1; }
+	env TOP_STEP=ff TOP_PERIOD=$(TOP_PERIOD) TOP_DIR=$(TOP_DIR) $(VIEWS_OPENROAD) flow/top/top_timing.tcl \
+	  > $(TOP_DIR)/$(subst -,_,$@)_ff.log 2>&1 || { tail -n 20 $(TOP_DIR)/$(subst -,_,$@)_ff.log; exit 1; }
+	env TOP_STEP=table TOP_PERIOD=$(TOP_PERIOD) TOP_DIR=$(TOP_DIR) $(VIEWS_OPENROAD) flow/top/top_timing.tcl
 
 # The block's own port slack in sign-off's timing, for the comparison with
-# the test top in the integration notes (flow/port_slack.py)
+# the test top in the integration notes (flow/port_slack.py). Each sign-off
+# configuration's out folder gives its own table, port_slack_NAME.txt.
+PORT_SLACK_DIRS ?= $(addprefix build/signoff/,$(SIGNOFF_NAMES))
+
 .PHONY: port-slack
 port-slack:
 	@mkdir -p $(TOP_DIR)
-	$(PYTHON) flow/port_slack.py $(SIGNOFF_DIR)/timing/func $(TOP_DIR)/port_slack.txt
+	@status=0; \
+	for dir in $(PORT_SLACK_DIRS); do \
+	  echo "$(PYTHON) flow/port_slack.py $$dir/timing/func $(TOP_DIR)/port_slack_$$(basename $$dir).txt"; \
+	  $(PYTHON) flow/port_slack.py $$dir/timing/func $(TOP_DIR)/port_slack_$$(basename $$dir).txt || status=1; \
+	done; \
+	exit $$status
 
 # Power and static drop at SS, for the integration notes
 # Sign-off's power check runs at TT; this runs its power and ir groups on the

@@ -3,8 +3,9 @@
 # Clocks
 # The clocks are ideal. OpenSTA then clocks the block's registers on the
 # ideal edge, as a balanced chip tree would, and puts the block's clock pin
-# earlier by the clock tree path of its Liberty model.
-create_clock -name core_clk -period 1066.6 [get_ports core_clk]
+# earlier by the clock tree path of its Liberty model. The core period,
+# top_period, is set by top_timing.tcl for the grade under test.
+create_clock -name core_clk -period $::top_period [get_ports core_clk]
 create_clock -name csr_clk -period 4000.0 [get_ports csr_clk]
 set_clock_uncertainty -setup 32 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -69,8 +70,8 @@ output_budget 1600 {csr_ack_reg.* csr_rdata_reg.*}
 
 # Scan ports
 # The functional mode gives them half of their clock's period.
-input_budget 533.3 scan_in_reg.*
-output_budget 533.3 scan_out_reg.*
+input_budget [expr {0.5 * $::top_period}] scan_in_reg.*
+output_budget [expr {0.5 * $::top_period}] scan_out_reg.*
 input_budget 2000 scan_in_csr_reg.*
 output_budget 2000 scan_out_csr_reg.*
 

@@ -3,6 +3,11 @@ set top_dir $::env(TOP_DIR)
 set step $::env(TOP_STEP)
 set groups {req pred redir ret csr scan}
 
+# Core period of the grade, read by bpu_top.sdc
+# The result files carry its whole picoseconds (top_timing_937.txt).
+set top_period [expr {[info exists ::env(TOP_PERIOD)] ? $::env(TOP_PERIOD) : 937.5}]
+set results $top_dir/top_timing_[expr {int($top_period)}]
+
 if {$step in {ss ff}} {
   # One corner per session
   # With both corners loaded, the block's fast model would take the slow
@@ -22,8 +27,8 @@ if {$step in {ss ff}} {
   # Pins without an arc in the model (unused inputs, constant outputs and
   # scan_en under case analysis) are listed and counted, not timed.
   set check [expr {$step eq "ss" ? "max" : "min"}]
-  set paths [open $top_dir/top_timing_${step}_paths.txt w]
-  set summary [open $top_dir/top_timing_$step.txt w]
+  set paths [open ${results}_${step}_paths.txt w]
+  set summary [open ${results}_$step.txt w]
   foreach group $groups {
     set pins {}
     foreach pin [get_pins u_bpu/${group}_*] {
@@ -63,7 +68,7 @@ if {$step in {ss ff}} {
 } else {
   # Worst slack of each port group at both corners
   foreach corner {ss ff} {
-    set source [open $top_dir/top_timing_$corner.txt]
+    set source [open ${results}_$corner.txt]
     foreach line [split [string trim [read $source]] \n] {
       lassign $line group pins timed slack
       set count($group) "$timed of $pins"
@@ -79,8 +84,8 @@ if {$step in {ss ff}} {
       incr failed
     }
   }
-  lappend lines "top-timing: [expr {$failed ? "$failed port groups with negative slack" : "every port group meets setup and hold"}]"
-  set table [open $top_dir/top_timing.txt w]
+  lappend lines "top-timing at $top_period ps: [expr {$failed ? "$failed port groups with negative slack" : "every port group meets setup and hold"}]"
+  set table [open $results.txt w]
   foreach line $lines {
     puts $table $line
     puts $line

@@ -45,14 +45,14 @@ result below. Nothing is fetched from a registry.
 | `make checks` | the project's own checks on the final layout |
 | `make checks-negative` | each own check on a spoiled copy of its input, which it must fail |
 | `make views-check`, `make views-check-negative` | the abstract against the die and the pin plan, and every delay table of the FF Liberty view below the SS view's (`flow/checks/lib_corners.py`); the same checks on a spoiled abstract and on an FF view with one SS table, which they must fail |
-| `make top-timing` | a small top that places the block from its LEF and times its ports from its Liberty, at SS for setup and FF for hold |
+| `make top-timing` | a small top that places the block from its LEF and times its ports from its Liberty, at SS for setup and FF for hold, once at 937.5 ps and once at 1066.6 ps (`build/top/top_timing_937.txt` and `top_timing_1066.txt`; `make top-timing-937` or `top-timing-1066` runs one) |
 | `make signoff` | a clean rebuild of release 1.1 to its views, `signoff run signoff/bpu.toml` and the own checks; beside them, release 1.2's patch, synthesis, metal ECO and views, `signoff run signoff/bpu_rel12.toml` and the own checks on it; the verdicts in `build/signoff/results`, judged by `make signoff-verdict` (`SIGNOFF_ARGS=--record` after a change that moves the recorded figures) |
 | `make signoff-verdict-negative` | the verdict step on results with one verdict spoiled each time, which it must fail, and on an unspoiled set, which it must pass |
 | `make rel12-src`, `make rel12-eco` | release 1.2: the patched copy in `build/rel12/src`, its synthesis, the netlist comparison (`flow/netlist_diff.py`) and the metal ECO (`flow/metal_eco.tcl`) on release 1.1's final database, in `build/rel12/flow` |
 | `make rel12-views`, `make rel12-checks`, `make rel12-views-check`, `make rel12-top-timing` | release 1.2's views in `build/rel12/views`, the own checks, the views check and the test top on them |
 | `make rel12-diff-negative` | the netlist comparison on release 1.1's synthesis with one output inverter made a buffer, which it must fail |
 | `make power-ss`, `make drop-map` | sign-off's power and drop at SS (`signoff/bpu_power_ss.toml`), and a picture of the static drop of the last sign-off run |
-| `make port-slack` | the block's worst port slack per port group in the last sign-off run's timing (`flow/port_slack.py`), for the integration notes |
+| `make port-slack` | the block's worst port slack per port group in the timing of each sign-off configuration's last run, `build/signoff/bpu_1067` at 937.5 ps and `build/signoff/bpu` at 1066.6 ps (`flow/port_slack.py`, into `build/top/port_slack_NAME.txt`), for the integration notes |
 
 `build/` is where every output goes. A stage reruns when the content of
 its inputs or its settings changes.
