@@ -48,6 +48,38 @@ views-check-negative: $(VIEWS_DIR)/bpu.lef $(FLOW_DIR)/$(FINAL).odb $(VIEWS_DIR)
 	  exit 1; \
 	fi
 
+# Abstract against release 1.2's
+# Release 2.0 takes release 1.2's place in the chip, so its abstract must
+# give the same size, pins and blockages. REFERENCE_LEF names release 1.2's
+# LEF and has no default.
+.PHONY: abstract-compare abstract-compare-negative
+abstract-compare: $(VIEWS_DIR)/bpu.lef
+	@test -n "$(REFERENCE_LEF)" || { echo "abstract_compare: FAIL REFERENCE_LEF is not set, give release 1.2's bpu.lef"; exit 1; }
+	$(PYTHON) flow/checks/abstract_compare.py $(VIEWS_DIR)/bpu.lef $(REFERENCE_LEF)
+
+# A copy of the abstract with one pin moved and one blockage layer removed,
+# compared with the abstract itself. The comparison must fail, name both
+# faults and count no other difference.
+abstract-compare-negative: $(VIEWS_DIR)/bpu.lef
+	@mkdir -p $(NEGATIVE_DIR)/abstract
+	$(PYTHON) flow/checks/spoil_abstract.py $< $(NEGATIVE_DIR)/abstract/bpu.lef $(NEGATIVE_DIR)/abstract/faults.txt
+	@status=0; \
+	$(PYTHON) flow/checks/abstract_compare.py $(NEGATIVE_DIR)/abstract/bpu.lef $< \
+	  > $(NEGATIVE_DIR)/abstract/compare.log 2>&1 || status=$$?; \
+	cat $(NEGATIVE_DIR)/abstract/compare.log; \
+	missing=0; \
+	while IFS= read -r fault; do \
+	  grep -qxF "abstract_compare: FAIL $$fault" $(NEGATIVE_DIR)/abstract/compare.log || { echo "not reported: $$fault"; missing=1; }; \
+	done < $(NEGATIVE_DIR)/abstract/faults.txt; \
+	faults=$$(wc -l < $(NEGATIVE_DIR)/abstract/faults.txt); \
+	if [ $$status -ne 0 ] && [ $$missing -eq 0 ] && [ $$faults -gt 0 ] \
+	    && tail -n 1 $(NEGATIVE_DIR)/abstract/compare.log | grep -qx "abstract_compare: FAIL $$faults differences"; then \
+	  echo "abstract-compare-negative: PASS abstract_compare.py failed the spoiled abstract and named all $$faults faults"; \
+	else \
+	  echo "abstract-compare-negative: FAIL abstract_compare.py exited with $$status on the spoiled abstract, see $(NEGATIVE_DIR)/abstract/compare.log"; \
+	  exit 1; \
+	fi
+
 # Test top
 # The top is elaborated by Yosys against the kit's flops and the block's
 # Liberty, so that OpenSTA can read it as a flat netlist.

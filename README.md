@@ -46,6 +46,7 @@ result below. Nothing is fetched from a registry.
 | `make checks-negative` | each own check on a spoiled copy of its input, which it must fail |
 | `make views-check`, `make views-check-negative` | the abstract against the die and the pin plan, and every delay table of the FF Liberty view below the SS view's (`flow/checks/lib_corners.py`); the same checks on a spoiled abstract and on an FF view with one SS table, which they must fail |
 | `make top-timing` | a small top that places the block from its LEF and times its ports from its Liberty, at SS for setup and FF for hold, once at 937.5 ps and once at 1066.6 ps (`build/top/top_timing_937.txt` and `top_timing_1066.txt`; `make top-timing-937` or `top-timing-1066` runs one) |
+| `make abstract-compare REFERENCE_LEF=...`, `make abstract-compare-negative` | the abstract against release 1.2's, given as REFERENCE_LEF: size, every pin's direction, use, layer and rectangles, and the blockages (`flow/checks/abstract_compare.py`); the comparison of a copy with one pin moved and the M7 blockage removed, which must fail on both |
 | `make signoff` | a clean rebuild of release 1.1 to its views, `signoff run signoff/bpu.toml` and the own checks; beside them, release 1.2's patch, synthesis, metal ECO and views, `signoff run signoff/bpu_rel12.toml` and the own checks on it; the verdicts in `build/signoff/results`, judged by `make signoff-verdict` (`SIGNOFF_ARGS=--record` after a change that moves the recorded figures) |
 | `make signoff-verdict-negative` | the verdict step on results with one verdict spoiled each time, which it must fail, and on an unspoiled set, which it must pass |
 | `make rel12-src`, `make rel12-eco` | release 1.2: the patched copy in `build/rel12/src`, its synthesis, the netlist comparison (`flow/netlist_diff.py`) and the metal ECO (`flow/metal_eco.tcl`) on release 1.1's final database, in `build/rel12/flow` |
