@@ -45,13 +45,14 @@ result below. Nothing is fetched from a registry.
 | `make checks` | the project's own checks on the final layout |
 | `make checks-negative` | each own check on a spoiled copy of its input, which it must fail |
 | `make views-check`, `make views-check-negative` | the abstract against the die and the pin plan, and every delay table of the FF Liberty view below the SS view's (`flow/checks/lib_corners.py`); the same checks on a spoiled abstract and on an FF view with one SS table, which they must fail |
-| `make top-timing` | a small top that places the block from its LEF and times its ports from its Liberty, at SS for setup and FF for hold |
+| `make top-timing` | a small top that places the block from its LEF and times its ports from its Liberty, at SS for setup and FF for hold, once at 937.5 ps and once at 1066.6 ps (`build/top/top_timing_937.txt` and `top_timing_1066.txt`; `make top-timing-937` or `top-timing-1066` runs one) |
+| `make abstract-compare REFERENCE_LEF=...`, `make abstract-compare-negative` | the abstract against release 1.2's, given as REFERENCE_LEF: size, every pin's direction, use, layer and rectangles, and the blockages (`flow/checks/abstract_compare.py`); the comparison of a copy with one pin moved and the M7 blockage removed, which must fail on both |
 | `make signoff` | a clean rebuild to the views, then on that build `signoff run signoff/bpu_1067.toml` (937.5 ps) and `signoff run signoff/bpu.toml` (1066.6 ps), one after the other, and the own checks on the 937.5 ps run's parasitics; the verdicts and the stage times in `build/signoff/results`, judged by `make signoff-verdict` (`SIGNOFF_ARGS=--record` after a change that moves the recorded figures) |
 | `make signoff-release` | `signoff run --release` on both configurations, on the build as it stands, into `build/signoff/results` |
 | `make signoff-verdict-negative` | the verdict step on results with one verdict spoiled each time, which it must fail, and on an unspoiled set, which it must pass |
 | `make netlist-diff-negative` | the metal ECO's netlist comparison (`flow/netlist_diff.py`) on the flow's own synthesis with one output inverter made a buffer, against the final netlist, which it must fail |
 | `make power-ss`, `make drop-map` | sign-off's power and drop at SS (`signoff/bpu_power_ss.toml`), and a picture of the static drop of the last sign-off run |
-| `make port-slack` | the block's worst port slack per port group in the last sign-off run's timing (`flow/port_slack.py`), for the integration notes |
+| `make port-slack` | the block's worst port slack per port group in the timing of each sign-off configuration's last run, `build/signoff/bpu_1067` at 937.5 ps and `build/signoff/bpu` at 1066.6 ps (`flow/port_slack.py`, into `build/top/port_slack_NAME.txt`), for the integration notes |
 
 `build/` is where every output goes. A stage reruns when the content of
 its inputs or its settings changes.
