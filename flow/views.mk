@@ -131,9 +131,13 @@ port-slack:
 # Power and static drop at SS, for the integration notes
 # Sign-off's power check runs at TT; this runs its power and ir groups on the
 # final layout with the SS corner (signoff/bpu_power_ss.toml).
-.PHONY: power-ss
+.PHONY: power-ss power-ss-1066
 power-ss: $(addprefix $(FLOW_DIR)/$(FINAL),.odb .gds)
 	signoff run signoff/bpu_power_ss.toml --only power,ir --out build/signoff/bpu_power_ss
+
+# The same at 1066.6 ps, the slower grade's workload (signoff/bpu_power_ss_1066.toml)
+power-ss-1066: $(addprefix $(FLOW_DIR)/$(FINAL),.odb .gds)
+	signoff run signoff/bpu_power_ss_1066.toml --only power,ir --out build/signoff/bpu_power_ss_1066
 
 # Static drop map from the sign-off run's voltage tables (flow/drop_map.py)
 .PHONY: drop-map

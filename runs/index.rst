@@ -270,6 +270,8 @@ Records
 - `Closure run clean-5 <clean5.rst>`__
 - `Releases 1.0 to 1.2 <release.rst>`__
 - `Release 1.2: ECO runs eco12-a and eco12-b, clean runs clean-7 to clean-9 <rel12.rst>`__
+- `First timing step of the 937.5 ps grade <grade_first_timing.rst>`__
+- `Release 2.0: grade-a and clean-10 <release20.rst>`__
 
 RTL freeze
 ----------
@@ -280,11 +282,15 @@ timing are met with margin at SS, the history loop has 176.2 ps of slack
 (limit 53), and the bench, coverage and mutants pass. A later RTL change
 needs a reason from a report, a review or a failing test, written here.
 
-Release 1.2's change of function (the path bits take address bits 23:22;
-the bpu interface, Release 1.2) is the reason for the one RTL change
-since the freeze. It is not made in ``rtl/``, which stays release 1.1's so
-that make rebuilds that database: it is a patch in ``eco/rel12/`` that
-make applies to a copy (the bpu design specification, Release 1.2).
+Release 1.2's change of function (the path bits take address bits 23:22)
+is the reason for the one RTL change since the freeze. Release 1.2 made
+it as a patch applied to a copy, so that make still rebuilt release 1.1.
+Release 2.0 folds it into ``rtl/front.sv`` (``block_addr_low`` takes
+``request_addr[1:0] ^ request_addr[17:16]``), with the model, the bench
+and the traces. The 937.5 ps grade needed no RTL change: the first timing
+step found its only misses in the redirect port paths, caused by hold
+delay cells that the flow had put in, while the restore path and the loop
+kept +63.2 and +183.6 ps (`first timing step <grade_first_timing.rst>`__).
 
 The outline that 54% utilization gives for the frozen netlist, counting
 its 6,161.8 um2 of standard cells as placed and the nine SRAMs of 1,404.48

@@ -51,7 +51,7 @@ result below. Nothing is fetched from a registry.
 | `make signoff-release` | `signoff run --release` on both configurations, on the build as it stands, into `build/signoff/results` |
 | `make signoff-verdict-negative` | the verdict step on results with one verdict spoiled each time, which it must fail, and on an unspoiled set, which it must pass |
 | `make netlist-diff-negative` | the metal ECO's netlist comparison (`flow/netlist_diff.py`) on the flow's own synthesis with one output inverter made a buffer, against the final netlist, which it must fail |
-| `make power-ss`, `make drop-map` | sign-off's power and drop at SS (`signoff/bpu_power_ss.toml`), and a picture of the static drop of the last sign-off run |
+| `make power-ss`, `make power-ss-1066`, `make drop-map` | sign-off's power and drop at SS at 937.5 ps and at 1066.6 ps (`signoff/bpu_power_ss.toml`, `signoff/bpu_power_ss_1066.toml`), and a picture of the static drop of the last sign-off run |
 | `make port-slack` | the block's worst port slack per port group in the timing of each sign-off configuration's last run, `build/signoff/bpu_1067` at 937.5 ps and `build/signoff/bpu` at 1066.6 ps (`flow/port_slack.py`, into `build/top/port_slack_NAME.txt`), for the integration notes |
 
 `build/` is where every output goes. A stage reruns when the content of
