@@ -77,18 +77,17 @@ Views
      - each chain's flops in order from ``scan_in`` to ``scan_out``, with
        the inversion at each flop's QN (every stage inverts)
 
-The views are written under ``build/`` and are not committed. Release
-1.2's views come from the same rules run on its own flow folder
-(``make rel12-views``, into ``build/rel12/views``), with the same names.
-The abstract, the SDC and the scan chain order are the same as release
-1.1's, since no cell or pin moved. The netlist, the parasitics and the
-GDS carry the ECO, and the Liberty values move by at most 0.72 ps at SS
-and 0.46 ps at FF, because the router also moved wires beside the
-touched nets, clock wires among them (clean-7 and clean-8 alike).
-``make signoff`` rebuilds release 1.1 from
-a clean checkout to GDS, makes its views and runs the sign-off command and
-the project's own checks, and does the same for release 1.2 on top of it.
-It takes hours.
+The views are written under ``build/`` and are not committed. One set of
+views serves both speed grades: the layout, the netlist, the parasitics and
+the Liberty models do not depend on the period, and only the functional
+SDC comes in two, ``bpu.sdc`` at 937.5 ps and ``bpu_1066.sdc`` at 1066.6
+ps. Release 2.0 keeps release 1.2's outline, pins, pin order, layers and
+blockages, so its abstract takes release 1.2's slot (``make
+abstract-compare`` with release 1.2's LEF as the reference). ``make
+signoff`` rebuilds release 2.0 from a clean checkout to GDS, makes its
+views, runs the sign-off command at both periods and the project's own
+checks. It takes hours. Releases 1.1 and 1.2 rebuild from their release
+commit (README, Rebuilding releases 1.1 and 1.2).
 
 The kit has no layout for ``fakeram_256x128``, so the GDS holds each SRAM
 as an empty cell of that name, and the real SRAM layout must be merged in
