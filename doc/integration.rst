@@ -157,7 +157,7 @@ external delay is 0 for hold.
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - in, out
      - ``core_clk``, functional mode
-     - 533.3 ps
+     - half the period (468.75 ps at 937.5 ps, 533.3 ps at 1066.6 ps)
    * - ``scan_in[15]``, ``scan_out[15]``
      - in, out
      - ``csr_clk``, functional mode
@@ -173,54 +173,70 @@ What each budget leaves the chip is the budget itself: the block meets
 its share of the cycle with the slack below to spare, which the chip may
 not use unless the budgets are renegotiated.
 
-.. list-table:: Worst port slack of release 1.1 (rel-11), functional mode,
+.. list-table:: Worst port slack of release 2.0 (clean-10), functional mode,
    the block's own timing in sign-off and the placed test top (ps)
    :header-rows: 1
 
    * - ports
-     - block, setup at SS
-     - test top, setup at SS
+     - block, setup at SS, 937.5 ps
+     - test top, setup at SS, 937.5 ps
+     - block, setup at SS, 1066.6 ps
+     - test top, setup at SS, 1066.6 ps
      - block, hold at FF
      - test top, hold at FF
    * - ``req_*`` (in and ``req_ready``)
-     - +155.3
-     - +202.3
-     - +16.6
-     - +69.8
+     - +47.3
+     - +88.7
+     - +176.4
+     - +217.8
+     - +19.4
+     - +62.7
    * - ``pred_*`` (out)
-     - +209.0
-     - +254.6
-     - +85.1
-     - +107.1
+     - +82.9
+     - +125.8
+     - +212.0
+     - +254.9
+     - +74.4
+     - +96.6
    * - ``redir_*`` (in)
-     - +71.2
-     - +141.0
-     - +22.5
-     - +75.1
+     - +46.5
+     - +108.5
+     - +175.6
+     - +237.6
+     - +22.4
+     - +67.3
    * - ``ret_*`` (in and ``ret_ready``)
-     - +290.3
-     - +359.0
-     - +17.1
-     - +68.4
+     - +98.2
+     - +168.6
+     - +227.3
+     - +297.7
+     - +23.1
+     - +65.9
    * - ``csr_*`` (data, without the reset)
-     - +1,986.4
-     - +2,020.1
-     - +18.1
-     - +33.3
+     - +1,981.1
+     - +2,013.3
+     - +1,981.1
+     - +2,013.3
+     - +18.6
+     - +33.8
    * - ``scan_*``
-     - +191.7
-     - +260.4
-     - +21.7
-     - +53.1
+     - +118.0
+     - +188.4
+     - +182.5
+     - +253.0
+     - +20.2
+     - +48.3
 
 The block's figures are the worst sign-off slack of a path that starts or
-ends at a port of the group, as ``make port-slack`` reads them from the
-sign-off run's timing (``build/signoff/bpu/timing/func``); the
+ends at a port of the group, as ``make port-slack`` reads them from each
+sign-off run's timing (``build/signoff/bpu_1067/timing/func`` at 937.5 ps
+and ``build/signoff/bpu/timing/func`` at 1066.6 ps); the
 test top's come from ``make top-timing`` on the release views, with a flop
 of the kit at each port, the budgets as its clock-to-output or setup
 time, ideal clocks, and the block's Liberty at SS and at FF, each read in
-a session of its own. The top reads 34 to 70 ps more setup slack and 15
-to 53 ps more hold slack. The cause is how each side places the block's
+a session of its own, once with the core clock at 937.5 ps and once at
+1066.6 ps. Hold does not depend on the period. The top reads 32 to 70 ps
+more setup slack and 15 to 45 ps more hold slack than the block. The cause is how each side places the block's
 clock. The block's own constraints count a port from the clock at a
 reference register at the mean arrival, take that clock early and the
 capturing register's clock late, each with the 5% derate, so the spread
@@ -238,12 +254,15 @@ arc, -52.9 ps, which leaves +53.0 ps for a top flop launching at the
 edge. So the chip should keep the block's budgets as they stand rather
 than take this slack, apply its own derate to the models, and clock the
 block at its mean register arrival. The worst hold port group of release
-1.1, ``req_*`` at +16.6 ps at FF, has the least room: the chip must not
+2.0, ``csr_*`` at +18.6 ps at FF with ``req_*`` next at +19.4 ps, has the
+least room: the chip must not
 let an input change before the clock reaches the block's port registers
 (the minimum delay of 0).
 
-Release 1.2 leaves this table as it is: on its views and its sign-off
-timing (clean-8) every figure is within 0.1 ps of release 1.1's.
+At 937.5 ps release 1.2's layout missed the redirect ports by 57.9 ps in
+sign-off, while its test top still read +11.9 ps for them. So the test top
+alone can't clear a port for the faster bin, and the block's own figures
+above are the ones to budget with.
 
 The scan flops check ``scan_in`` whatever ``scan_en`` is, so the
 functional mode times the scan ports too, at half of their chain's clock
@@ -260,8 +279,8 @@ Because the port budgets count from the clock at the block's registers,
 the chip times its side of every port with the spine tap plus that
 insertion delay.
 
-.. list-table:: Clock arrival at the block's registers, release 1.1
-   (rel-11)
+.. list-table:: Clock arrival at the block's registers, release 2.0
+   (clean-10)
    :header-rows: 1
 
    * - figure
@@ -270,50 +289,52 @@ insertion delay.
      - FF
      - source
    * - ``core_clk`` mean arrival at the registers (ps)
-     - 264.2
-     - 206.1
-     - 175.5
+     - 265.1
+     - 206.6
+     - 175.7
      - sign-off, ``clocks``
    * - ``core_clk`` latest arrival, insertion by the plan's measure (ps)
-     - 307
+     - 304
      -
      -
      - own ``clock_tree`` check, late arrivals with the 5% derate
    * - ``core_clk`` skew (ps)
-     - 44 (own), 39.9 (sign-off)
+     - 38 (own), 35.3 (sign-off)
      -
      -
      - own check, sign-off
    * - ``core_clk`` port register skew from the mean (ps)
-     - 19.0
-     - 14.3
-     - 12.4
-     - sign-off, 335 port registers
+     - 17.9
+     - 14.0
+     - 12.3
+     - sign-off, 335 port registers (limit 46.9 at 937.5 ps, 53.3 at
+       1066.6 ps)
    * - ``csr_clk`` mean arrival (ps)
-     - 98.2
-     - 76.0
-     - 64.7
+     - 99.5
+     - 77.1
+     - 65.7
      - sign-off
    * - ``csr_clk`` latest arrival and skew (ps)
-     - 111 and 11
+     - 112 and 11
      -
      -
      - own check
    * - worst register clock slew (ps)
      -
-     - 40.8
+     - 34.8
      -
      - sign-off, limit 60 at TT
 
 The chip should balance its tree to the block's mean register arrival
-(264.2 ps at SS for ``core_clk``), which is what the budgets count from:
+(265.1 ps at SS for ``core_clk``), which is what the budgets count from:
 sign-off times the ports from a register whose clock arrives at that
-mean, and the 335 port registers lie within 19.0 ps of it. The flow hangs the SRAM clock pins on tree nets that its
-estimates put 48 to 59 ps ahead of the register mean (see the design
+mean, and the 335 port registers lie within 17.9 ps of it. The tree is the
+same at both periods. The flow hangs the SRAM clock pins on tree nets that its
+estimates put 51 to 54 ps ahead of the register mean (see the design
 specification, Hold at the SRAM pins); on sign-off's parasitics they land
-from 1.1 ps ahead to 12.8 ps behind the mean (own check, release 1.1), so
-the hold buffers at the SRAM inputs carry that margin. No port path
-passes through an SRAM.
+from 4.8 to 19.9 ps behind the mean (own check, release 2.0), so the hold
+buffers at the SRAM inputs carry that margin. No port path passes through
+an SRAM.
 
 ``csr_clk`` (250 MHz) enters on the west edge and is asynchronous to
 ``core_clk``. The block makes no clock of its own, so each port is timed to
@@ -386,7 +407,7 @@ and chain 15 holds the ``csr_clk`` flops, on ``scan_in[15:0]`` and
 ``scan_out[15:0]``, with ``scan_en`` high for shift. Shift runs at 100 MHz
 on both clocks. Every clock gate takes ``scan_en`` as its test enable, so
 every flop shifts. ``scan_en`` must be low in functional mode. In releases
-1.0 and 1.1 chains 0 to 14 hold 735 or 736 flops each (eight of 736, seven of
+1.0 to 2.0 chains 0 to 14 hold 735 or 736 flops each (eight of 736, seven of
 735) and chain 15 holds 65, 11,098 flops in all
 (``build/views/bpu_scan_chains.txt``). Every stage inverts, so the
 parity at each flop is in the chain file; the own ``scan_shift`` check
@@ -399,43 +420,60 @@ Power
 ``VDD`` and ``VSS`` are the M9 straps of the block's M8 and M9 mesh, and
 the chip's grid connects to them. Signals inside the block stop at M7.
 
-.. list-table:: Power and static drop of release 1.1 (rel-11) on the
+.. list-table:: Power and static drop of release 2.0 (clean-10) on the
    workload
    :header-rows: 1
 
    * - figure
-     - TT (0.7 V)
-     - SS (0.63 V)
+     - 937.5 ps, TT (0.7 V)
+     - 937.5 ps, SS (0.63 V)
+     - 1066.6 ps, TT
+     - 1066.6 ps, SS
    * - total power (mW)
-     - 68.56
-     - 68.37
+     - 77.59
+     - 77.27
+     - 68.54
+     - 68.35
    * - of it the nine SRAMs (mW, estimate)
-     - 60.74
-     - 60.73
+     - 68.81
+     - 68.80
+     - 60.71
+     - 60.70
    * - internal, switching, leakage (mW)
-     - 27.66, 3.58, 1.31
-     - 27.09, 2.97, 2.31
+     - 31.38, 3.95, 1.32
+     - 30.73, 3.27, 2.32
+     - 27.64, 3.59, 1.31
+     - 27.06, 2.97, 2.31
    * - clock network (mW)
-     - 3.39
-     - 3.57
+     - 3.84
+     - 3.95
+     - 3.35
+     - 3.52
    * - static drop, VDD and VSS (share of the supply)
+     - 0.756%, 0.709%
+     - 0.933%, 0.876%
      - 0.667%, 0.626%
      - 0.823%, 0.773%
    * - worst point
      - ``g_bank[6]`` SRAM
      - ``g_bank[6]`` SRAM
+     - ``g_bank[6]`` SRAM
+     - ``g_bank[6]`` SRAM
 
-TT is the sign-off run of the release; SS is ``make power-ss``, the same
-command's power and drop on the same database with ``[power] corner =
-"SS"``. The SRAMs' power is the specification's 4 mW for each plus what
-their typical-only Liberty states, so it does not change with the corner and every figure above that
-includes it is an estimate. The drop is static, from the M9 pins with
-ideal supplies; the map is ``runs/ir_drop_rel11.png`` (``make drop-map``
-on the release 1.1 build's sign-off run).
+TT is the sign-off run of each configuration (``signoff/bpu_1067.toml``
+with the workload of ``tests/cases_1067/`` at 937.5 ps, ``signoff/bpu.toml``
+with ``tests/cases/`` at 1066.6 ps); SS is ``make power-ss`` and ``make
+power-ss-1066``, the same command's power and drop on the same database
+with ``[power] corner = "SS"``. The SRAMs' power is the specification's
+estimate for each (4.55 mW at 937.5 ps, 4 mW at 1066.6 ps) plus what their
+typical-only Liberty states, so it does not change with the corner and
+every figure above that includes it is an estimate. The drop is static,
+from the M9 pins with ideal supplies; the map of the 937.5 ps run at TT is
+``runs/ir_drop_r20.png`` (``make drop-map``).
 
 The static drop inside the block is at most 2% on each rail, measured from
-the M9 pins at the workload's power plus 4 mW for each SRAM (the
-specification's estimate for the SRAM). That 2% is the block's share. The
+the M9 pins at the workload's power plus the specification's estimate for
+each SRAM (4.55 mW at 937.5 ps, 4 mW at 1066.6 ps). That 2% is the block's share. The
 chip's drop from the bumps to the block's pins adds on top and must come out
 of the chip's own budget.
 
@@ -446,53 +484,51 @@ Spare gates and metal ECOs
 The layout holds 64 spare gates for a metal-only ECO, each with every
 input tied low by a tie cell of its own and its output open. A set is one
 each of ``XOR2x2``, ``XNOR2x2``, ``AO22x2``, ``AOI22x1``, ``NAND2x2``,
-``NOR2x2``, ``INVx2`` and ``BUFx4`` (SLVT). Two sets sit beside the index
-registers and two beside the global history, where the history loop runs,
-and one set in each of four groups along the middle of the logic band.
-Their names are ``spare_GROUP_SET_KIND`` with ``_tie`` for the tie cell.
-The 53 ps of setup slack that the specification keeps on the history loop
-is there for such an ECO.
+``NOR2x2``, ``INVx2`` and ``BUFx4`` (SLVT). Their names are
+``spare_GROUP_SET_KIND`` with ``_tie`` for the tie cell. The 53 ps of setup
+slack that the specification keeps on the history loop is there for such
+an ECO.
 
-Release 1.2 is the first metal ECO made on the block (runs/rel12.rst). Its
-change, address bits 23:22 in the path bits, took two spares of group
-``band1``: ``spare_band1_0_xor2x2`` on ``block_addr_low[0]`` and
-``spare_band1_0_xnor2x2`` on ``block_addr_low[1]``. The ECO cleared the
-do-not-touch mark on those two gates and their tie nets, moved their inputs
-off the tie nets, which now hold only their tie cell's output, wired them
-between the request registers and the two ``block_addr_low`` registers, and
-routed the touched nets alone. It added, removed, moved or resized no cell,
-and the base layers, pins and M8 and M9 stayed as they were (sign-off's
-frozen check in clean-8).
-
-In clean-8 the ECO took 15 s for the netlist comparison, 79 s for the
-edit, 1,760 s for the route of the nine touched nets (one try, clean after
-four router rounds, 1,654 s in the router) and 116 s for its report,
-filler and GDS; the earlier machine took 2,676 s for the same route in
-clean-7. The router also moved wires beside the touched nets: sign-off
-counts 15 nets rerouted. The block's worst slack did not move: setup
-+71.2 ps at SS and hold +9.9 ps at FF, as in release 1.1.
-
-.. list-table::
+.. list-table:: Spare groups of release 2.0 (clean-10)
    :header-rows: 1
 
    * - group
-     - spares left after release 1.2
-   * - ``index``, ``history``
-     - 16 each, two of every kind
-   * - ``band0``, ``band2``, ``band3``
-     - 8 each, one of every kind
-   * - ``band1``
-     - 6, no ``XOR2x2`` and no ``XNOR2x2``
+     - sets
+     - centre (um)
+     - beside
+   * - ``index``
+     - 2
+     - (150.4, 48.2)
+     - the index registers, where the history loop ends
+   * - ``history``
+     - 2
+     - (85.1, 22.0)
+     - the global history
+   * - ``request``
+     - 1
+     - (77.2, 52.5)
+     - the request registers
+   * - ``band0``, ``band1``, ``band2``
+     - 1 each
+     - (41.3, 36.3), (117.5, 36.3), (193.6, 36.3)
+     - the middle of the logic band
 
-Every spare group lies in the logic band. A source register in an SRAM
-channel, as ``request_addr[16]`` and ``[17]`` by the north pins, then
-drives a leg of about 100 um from its own x1 flop, and in release 1.2's
-second attempt (eco12-b) that leg read 323.7 ps of slew in sign-off, over
-the 320 ps limit. The ECO now routes input legs over 50 um at twice the
-layer spacing, and in clean-8 no pin of the touched nets read over 300 ps
-on the ECO's extraction. A later ECO on registers in the
-channels should expect the same, and a spare set by the request registers
-(a ``BUFx4`` at least) would let such a leg be driven by a buffer.
+Release 1.2 was the first metal ECO made on the block: address bits 23:22
+joined the path bits through two spares of release 1.1's group ``band1``,
+wired between the request registers and the two ``block_addr_low``
+registers, with no cell added, removed, moved or resized. Every spare group
+then lay in the middle of the band, so a register far from them drove a
+leg of about 100 um from its own x1 flop, which read 323.7 ps of slew in
+one attempt, over the 320 ps limit. The ECO stage now routes input legs
+over 50 um at twice the layer spacing, and release 2.0 keeps one set
+beside the request registers, in place of release 1.1's fourth band group.
+Release 2.0 carries the path-bits change in its RTL, so all 64 spares are
+free.
+
+The metal ECO stage (``flow/metal_eco.tcl``) and its netlist comparison
+(``flow/netlist_diff.py``) stay for the next ECO. ``make
+netlist-diff-negative`` shows the comparison failing a netlist with one
+output inverter made a buffer.
 
 
 What the views leave out
@@ -511,7 +547,7 @@ What the views leave out
   an SRAM, including the SRAMs' share of the power, is an estimate.
 * The Liberty models carry no OCV derate, and they give the clock tree as
   a minimum and maximum path. On the release views the placed test top
-  read 34 to 70 ps more setup slack and 15 to 53 ps more hold slack than
+  read 32 to 70 ps more setup slack and 15 to 45 ps more hold slack than
   the block's own port timing (table under Port timing). The chip should
   apply its own 5% derate to the models and clock the block at its mean
   arrival.

@@ -78,6 +78,14 @@ All ten failing endpoints are ``u_history.redirect_select[*]``, from
 ``u_history.redirect_select[13]`` to ``u_history.global_history[169]``.
 At 1066.6 ps the same database met everything with +71.2 ps, so the
 register paths had kept at least 129.1 ps more than they needed.
+Sign-off's own slack check on a copy of the same database
+(``signoff run signoff/bpu_1067.toml --only slack``) agreed:
+
+.. code-block:: text
+
+   setup/func/SS: -0.057882 ns ... redir_tag[3] to u_history.redirect_select[15]$_SDFF_PN0_/D; 10 of 23515 endpoints miss, by 0.2232 ns in all
+
+and its worst hold was +9.9 ps at FF.
 
 Stages of the worst redirect path
 ---------------------------------

@@ -2,7 +2,8 @@ bpu runs
 ========
 
 Each run is named by its stage and the time its report was written
-(2026-12-19 to 2026-12-21, UTC). Timing is in ps, at SS (0.63 V, 100 C)
+(2026-12-19 to 2026-12-21, UTC). Runs from step-937 on are timed at
+937.5 ps unless a period is named. Timing is in ps, at SS (0.63 V, 100 C)
 for setup and FF for hold, with 5% OCV and the specification's uncertainty.
 Runs before detailed routing use estimated wire parasitics.
 
@@ -249,6 +250,33 @@ Runs before detailed routing use estimated wire parasitics.
      - 0
      - 0
      - 7,666.4
+   * - step-937
+     - release 1.2's routed database (clean-8) timed at 937.5 ps on its
+       sign-off parasitics; ten redirect endpoints fail
+     - -57.9
+     - -223.2
+     - +9.9
+     -
+     - 0
+     - 7,666.4
+   * - grade-a
+     - synthesis to global route at 937.5 ps in a development build
+       (placement +6.7, trees +5.0; estimates)
+     - +31.9
+     - 0
+     - -8.1
+     - 0
+     -
+     - 7,104.5 (placed)
+   * - clean-10
+     - ``make signoff`` at 8b97499 from an empty build folder; release 2.0
+       SIGNOFF PASS at 937.5 ps and at 1066.6 ps (setup +171.4 ps there)
+     - +42.3
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,668.6
 
 Cell areas leave out taps and the SRAMs (12,640.3 um2). The TNS column is
 in ps. From route-0355 on, timing is sign-off's, on its own extraction, and

@@ -1,5 +1,50 @@
-Releases 1.0 to 1.2
+Releases 1.0 to 2.0
 ===================
+
+Release 2.0
+-----------
+
+Release 2.0 of ``bpu`` is release 1.2's function closed at 937.5 ps as a
+new layout with release 1.2's outline, pins and abstract, signed off on one
+build at 937.5 ps (``signoff/bpu_1067.toml``) and at 1066.6 ps
+(``signoff/bpu.toml``). It comes from run clean-10 (`Release 2.0
+<release20.rst>`__).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - commit
+     - run time
+     - verdict
+   * - ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone with an
+       empty build folder, eight threads (run clean-10): synthesis to the
+       views, both configurations and the own checks
+     - 8b97499
+     - 17:25:36 to 19:44:51 UTC
+     - ``bpu_1067`` SIGNOFF PASS, 28 passed; ``bpu`` SIGNOFF PASS, 28
+       passed; own checks PASS; ``make signoff: bpu_1067 and bpu SIGNOFF
+       PASS, own checks PASS``
+   * - ``make views`` on clean-10's database (adds ``bpu_1066.sdc``; the
+       other views equal clean-10's but for the SPEF date line)
+     - ae32d2d
+     - 2 min
+     - built
+   * - ``make signoff-release``: ``signoff run signoff/bpu_1067.toml
+       --release`` on clean-10's build
+     - ae32d2d
+     - 891 s
+     - SIGNOFF PASS, 29 passed, ``record`` 19 of 19; pending list empty
+   * - ``signoff run signoff/bpu.toml --release`` on clean-10's build, in
+       the same make
+     - ae32d2d
+     - 923 s
+     - SIGNOFF PASS, 29 passed, ``record`` 19 of 19; pending list empty; ``make signoff-release: bpu_1067 and bpu SIGNOFF PASS with the release bars``
+
+The release views are those of ``make views`` in ``build/views`` on
+clean-10's database: GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS
+and FF, ``bpu.sdc`` at 937.5 ps, ``bpu_1066.sdc`` at 1066.6 ps,
+``bpu_shift.sdc`` and the scan chain order.
 
 Release 1.2
 -----------
