@@ -211,7 +211,11 @@ feature 0 index, say), which only makes the figure more cautious. The
 script times these paths on sign-off's SS parasitics, as the clock check
 does. With an extraction of its own it read 487.3 ps on release 1.2's
 routed database at 1,066.6 ps, where sign-off's parasitics give 312.7 ps
-for the same paths (``has_first`` to ``global_history[231]``).
+for the same paths (``has_first`` to ``global_history[231]``). It also
+reports the restore path (the redirect registers through the checkpoint
+selection into the history) beside the loop, without a limit of its own.
+On release 2.0 at 937.5 ps it reads 216.1 ps for the loop and 69.7 ps for
+the restore path (clean-10).
 
 
 Index lag and redirect
