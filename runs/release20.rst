@@ -223,7 +223,9 @@ expected, the flow through global placement (379 s) with the early
 sign-off run and the floorplan check (``check_floorplan: 0 failures,
 starting utilization 54.02% (at most 57%)``), ``make cases-check``, and the
 negative runs of the bench, the floorplan check, the verdict step and the
-trace comparison.
+trace comparison. On a fresh clone of 5df40e0, the records commit of
+this release, ``.ci/run`` with an empty HOME passed again in 499 s on an
+otherwise idle machine, against the 20-minute aim.
 
 Not run
 -------

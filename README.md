@@ -178,8 +178,8 @@ run, `make top-timing` at both periods, `make port-slack`, `make power-ss`
 and `make power-ss-1066`, `make drop-map`, `make checks-negative` and
 `make checks-negative-routed` (every spoiled copy failed), `make
 netlist-diff-negative`, `flow/timing_classes.tcl` at SS and FF, and the
-layout picture; and CI (`.ci/run` on a fresh clone of 8b97499 with an empty
-HOME, 708 s, beside clean-10's first stages). What was not run: the
+layout picture; and CI (`.ci/run` on a fresh clone with an empty HOME: 708 s at 8b97499
+beside clean-10's first stages, 499 s at 5df40e0 on an idle machine). What was not run: the
 sign-off command's deck on the windows that its sample leaves out (it draws
 77 of 384; `--seed` draws others), the history loop check at 1066.6 ps
 (its limit stands at 937.5 ps), and a `make signoff` at the release commit
