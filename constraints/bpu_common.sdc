@@ -73,8 +73,10 @@ set_output_delay {*}$csr_outside -min 0 [get_ports {csr_ack csr_rdata*}]
 # period. The SDFH checks SI whatever SE is, so the functional mode times these
 # paths too, at half of each clock's period (468.75 ps on core_clk at 937.5 ps, 2000 ps
 # on csr_clk). Chains 0 to 14 run on
-# core_clk and chain 15 on csr_clk. scan_en is timed on core_clk, which has all
-# but a few dozen of its loads.
+# core_clk and chain 15 on csr_clk. scan_en's delay is given on core_clk, which
+# has all but a few dozen of its loads; both modes hold scan_en by case analysis,
+# so sign-off times its paths in neither, and the flow uses the delay while it
+# leaves scan_en free for hold repair.
 set core_scan [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
   scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]

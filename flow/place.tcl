@@ -12,9 +12,9 @@ set_parasitics_estimate
 
 # scan_en is left free during repair rather than held at its functional 0. Its net
 # then gets a port buffer and a buffer tree, and the scan paths' hold is repaired.
-# scan_en toggles only in the shift mode, at 10 ns, where sign-off times its
-# setup, so its setup at the functional period is not repaired. The reports at
-# the end hold it at 0 again, as the functional mode does.
+# Sign-off holds scan_en by case analysis in both modes (0 in func, 1 in shift),
+# so its paths are timed in neither, and their setup is not repaired here. The reports
+# at the end hold it at 0 again, as the functional mode does.
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 estimate_parasitics -placement

@@ -24,9 +24,9 @@ set_propagated_clock [all_clocks]
 
 # scan_en free during repair, as at placement and after the tree
 unset_case_analysis [get_ports scan_en]
-# scan_en toggles only in the shift mode, at 10 ns, where sign-off times its setup.
-# At the functional period its setup would cost buffers for nothing, so only its
-# hold is repaired here.
+# Sign-off holds scan_en by case analysis in both modes, so its paths are timed
+# in neither. Their setup at the functional period would cost buffers for
+# nothing, so only their hold is repaired here.
 set_false_path -setup -from [get_ports scan_en]
 source $::env(SETRC_TCL)
 set_wire_rc -clock -layer M7

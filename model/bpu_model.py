@@ -359,7 +359,14 @@ class Bpu:
             self.seed_stable = old_seed_d1
 
         if in_reset:
+            # The core takes no command in reset. It keeps the acknowledge of a
+            # finished command while the request level is up, so that command is
+            # not taken again, and the read hold keeps its value; the clear
+            # command is forgotten, so a clear not yet acknowledged is taken again.
+            ack = self.ack if old_req_s2 else 0
+            read_hold = self.read_hold
             self._reset_core_state()
+            self.ack, self.read_hold = ack, read_hold
             self.thr = old_seed_stable
             if early:
                 self.ret_ready = 0

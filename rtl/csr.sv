@@ -274,17 +274,22 @@ module csr (
     seed_value <= seed_samples[7:0];
   end
 
-  // Core side of the handshake
-  assign command_taken = request_seen && !core_ack && !csr_reset_seen && !clear_command;
+  // Core side of the handshake. The core takes no command in reset, so the read
+  // hold keeps the value taken at the acknowledge until the request level falls.
+  assign command_taken = request_seen && !core_ack && !csr_reset_seen && !clear_command && !core_reset;
   assign read_command = command[3];
   assign seed_load = command_taken && (command == ADDR_SEED);
   assign clear_request = command_taken && (command == ADDR_CLEAR);
   assign clear_done = clear_command && !clear_pending && clear_last;
 
-  // A register domain reset forgets the clear command; the clear goes on unacknowledged
+  // A core reset keeps the acknowledge of a finished command while its request
+  // level is up, so that command is not taken again after the reset, and forgets
+  // the clear command, so a clear that was not acknowledged is taken again. A
+  // register domain reset forgets the clear command; the clear goes on
+  // unacknowledged.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      core_ack <= 1'b0;
+      core_ack <= core_ack && request_seen;
       clear_command <= 1'b0;
     end else begin
       core_ack <= (command_taken && (read_command || seed_load)) || clear_done || (core_ack && request_seen);

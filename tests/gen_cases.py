@@ -344,16 +344,20 @@ def reset_core(h):
     yield 200
 
     # A core reset while a counter read is in XREQ with its acknowledge
-    # raised: the access completes, with the read hold as the reset left it
+    # raised: the acknowledge and the read hold stay through the reset, and
+    # the access completes with the count taken at the acknowledge
     yield lambda: h.software.idle()
     read = h.software.read(bm.ADDR_PREDICTIONS)
     yield lambda: h.model.state == bm.XREQ and h.model.ack == 1
+    taken = h.model.read_hold
     yield 2
     h.core_reset(8)
-    yield lambda: h.model.ack == 0
-    if h.model.state != bm.XREQ or not h.model.core_in_reset():
+    yield h.model.core_in_reset
+    if h.model.state != bm.XREQ or h.model.ack != 1:
         raise env.EnvError("the core reset did not meet the read in XREQ")
     yield done(read)
+    if read.result != taken:
+        raise env.EnvError(f"the read across the core reset gave {read.result}, taken {taken}")
     yield h.core_ready
     yield 100
 
