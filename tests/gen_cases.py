@@ -292,6 +292,89 @@ def first_edge_retires(h):
     return seen
 
 
+def handshake_resets(h):
+    """Core acknowledge and synchronized request level as each core reset starts and ends."""
+    seen = {"start": None, "end": None}
+    state = {"running": h.model.core_rst_r3 == 1}
+
+    def watch(cycle, out):
+        m = h.model
+        running = m.core_rst_r3 == 1
+        if state["running"] and not running:
+            seen["start"] = (m.ack, m.req_s2)
+        elif running and not state["running"]:
+            seen["end"] = (m.ack, m.req_s2)
+        state["running"] = running
+
+    h.monitors.append(watch)
+    return seen
+
+
+def replay_rounds(h):
+    edges = handshake_resets(h)
+    yield h.core_ready
+
+    # A core reset 0 to 4 cycles after the clear's acknowledge rises. When the
+    # reset starts with the acknowledge and the request level up, the core must
+    # not take the finished clear again, or that clear would acknowledge the
+    # SEED write without loading the seed.
+    met = []
+    still_up = []
+    for i in range(10):
+        delay = i % 5
+        seed = 0x31 + 2 * i
+        clear = h.software.write(bm.ADDR_CLEAR, 1)
+        yield lambda: (h.model.state == bm.XREQ and h.model.cmd[0] == "clear"
+                       and h.model.ack == 1)
+        if delay:
+            yield delay
+        h.core_reset(4)
+        load = h.software.write(bm.ADDR_SEED, seed)
+        read = h.software.read(bm.ADDR_THRESHOLD)
+        yield done(clear, load, read)
+        if read.result != seed:
+            raise env.EnvError(f"round {i}: THRESHOLD {read.result:#x} after SEED {seed:#x}")
+        if edges["start"] == (1, 1):
+            met.append(i)
+            if edges["end"][1]:
+                still_up.append(i)
+    if not still_up:
+        raise env.EnvError("no core reset met the clear's acknowledge with the request level "
+                           "up through the reset")
+
+    # Traffic from a zero seed, so the threshold moves off the seed
+    yield from seed_write(h, 0x00)
+    start(h, env.Program(h.rng, size=40, style="random"), bubble=0.1)
+
+    # A read taken just before a core reset keeps the value taken at the
+    # acknowledge. A reload in reset would give the counter's reset value or
+    # the seed, so the value taken must differ from those.
+    results = []
+    for addr in (bm.ADDR_TRAINED, bm.ADDR_THRESHOLD):
+        yield 300
+        read = h.software.read(addr)
+        yield lambda: h.model.state == bm.XREQ and h.model.ack == 1
+        taken = h.model.read_hold
+        reloaded = h.model.seed_stable if addr == bm.ADDR_THRESHOLD else 0
+        h.core_reset(4)
+        yield h.model.core_in_reset
+        if h.model.state != bm.XREQ or h.model.ack != 1:
+            raise env.EnvError(f"the core reset did not meet the read of {addr} in XREQ")
+        if taken == reloaded:
+            raise env.EnvError(f"the read of {addr} took {taken}, as a reload would")
+        yield done(read)
+        if read.result != taken:
+            raise env.EnvError(f"the read of {addr} across the core reset gave {read.result}, "
+                               f"taken {taken}")
+        results.append(read.result)
+        yield h.core_ready
+    yield 20
+    h.notes.append("core reset on the clear's acknowledge in rounds " + " ".join(map(str, met))
+                   + ", request level still up as it ended in rounds "
+                   + " ".join(map(str, still_up)))
+    h.notes.append(f"TRAINED {results[0]} and THRESHOLD {results[1]} read across a core reset")
+
+
 def reset_core(h):
     first_edge = first_edge_retires(h)
     yield h.core_ready
@@ -380,6 +463,9 @@ def reset_core(h):
                    f"read in ACK: {held.result}, next: {after.result:#x}")
     if first_edge[1:3] != [True, True]:
         raise env.EnvError(f"retires on the first edge after each reset: {first_edge}")
+
+    # Core resets on the acknowledge of a finished command
+    yield from replay_rounds(h)
 
 
 def reset_csr(h):
