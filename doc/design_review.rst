@@ -74,11 +74,17 @@ followed (G1 to G5), and its work added G6 to G8.
        register commands replayed the last one (a clear, say), and a
        register reset alone looked like a new command.
      - serious
-     - Four-phase level handshakes. Each side's reset returns its own level
-       to idle, the core ignores requests while it sees the register domain
-       in reset, and enable and seed are levels.
+     - Four-phase level handshakes. A register domain reset returns the
+       request level to idle, and the core ignores requests while it sees
+       the register domain in reset. A core reset keeps the core's
+       acknowledge while the request level is up and takes no command, so a
+       command finished before the reset is never taken again and the read
+       hold stays steady. Enable and seed are levels.
      - ``reset_core`` and ``reset_csr`` runs, after odd and even command
-       counts, with an access in the first cycle after
+       counts, with an access in the first cycle after. ``reset_core`` ends
+       with core resets 0 to 4 cycles after a clear's acknowledge, each
+       followed by a seed write and a threshold read, and with reads
+       acknowledged just before a core reset.
    * - R8
      - ``req_ready``, loaded high the edge before reset took effect, let
        fetch hand over a block that never got a prediction. A gated group

@@ -337,8 +337,9 @@ buffers at the SRAM inputs carry that margin. No port path passes through
 an SRAM.
 
 ``csr_clk`` (250 MHz) enters on the west edge and is asynchronous to
-``core_clk``. The block makes no clock of its own, so each port is timed to
-the clock that enters at its pin. In the shift mode both clocks run at
+``core_clk``. ``csr_clk`` may stop between register accesses. The block
+makes no clock of its own, so each port is timed to the clock that enters
+at its pin. In the shift mode both clocks run at
 100 MHz.
 
 
@@ -376,11 +377,12 @@ Fetch side
 * The output registers also load on the edge that registers a redirect.
   Fetch must discard the prediction in the cycle after each redirect,
   because it belongs to the old path.
-* A redirect driven in a cycle must name one of the fifteen most recent
-  tags delivered with ``pred_valid`` high up to that cycle, not counting
-  flushed blocks and the discarded predictions. So the core must keep
-  fetch from running more than fifteen predicted blocks ahead of the
-  oldest block that can still be redirected. A redirect with an empty
+* A redirect driven in cycle c must name one of the fifteen most recent
+  tags delivered with ``pred_valid`` high in cycles up to and including c,
+  counting the blocks of a path that a later redirect abandoned and leaving
+  out only the prediction in the cycle after each redirect. So the core
+  must keep fetch from running more than fifteen predicted blocks ahead of
+  the oldest block that can still be redirected. A redirect with an empty
   window, such as one before the first prediction after a reset, is not
   allowed.
 * The metadata must come back on the retire port exactly as it was

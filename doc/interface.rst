@@ -425,10 +425,10 @@ prediction in the cycle after each redirect it drives.
 Only fifteen tags are safe, because a checkpoint is still written on the
 edge that registers the redirect. A redirect driven in cycle c must name one
 of the fifteen most recent tags delivered with ``pred_valid`` high in cycles
-up to and including c, leaving out the blocks that an earlier redirect
-flushed and the prediction in the cycle after an earlier redirect. A tag
-outside that window restores an overwritten entry. The testbench asserts
-this rule.
+up to and including c, counting the blocks of a path that a later redirect
+abandoned and leaving out only the prediction in the cycle after each
+redirect. A tag outside that window restores an overwritten entry. The
+testbench asserts this rule.
 
 A redirect with an empty window (after a reset, say) is not allowed.
 
@@ -550,7 +550,8 @@ may start once ``csr_ack`` is low.
      - RW
      -
      - a write starts a table clear and is acknowledged when its last token
-       is issued; a read gives bit 0 set while a clear runs or is pending
+       is issued; a read gives bit 0 set while a clear runs or is pending,
+       and a clear runs until the edge that chooses its last token
    * - 8
      - PREDICTIONS
      - RO
@@ -587,6 +588,12 @@ registers. The counters are 32 bits wide, live in the core domain, wrap, and
 count only while ``enable`` is high, except PREDICTIONS and REDIRECTS, which
 always count. The core and counter reset values apply on a core reset; CTRL
 and SEED reset with the register domain.
+
+Each level crosses through a two-flop synchronizer in the other domain, and
+these synchronizers have no reset. The seed crosses one bit a synchronizer.
+``core_rst_s`` and ``csr_rst_s`` are each domain's own reset (the third flop
+of its reset synchronizer) seen through such a synchronizer, and ``en_s`` is
+used as it leaves its synchronizer.
 
 Register domain, on each ``csr_clk`` edge when not in reset, with ``ack_s``,
 ``busy_s`` (clear pending or running) and ``core_rst_s`` the synchronized
@@ -628,15 +635,22 @@ Core domain, on each ``core_clk`` edge when not in reset, with ``req_s``,
    seed samples = seed_s, registered on each edge, three deep
    seed_stable = the newest seed sample when all three samples agree
 
+Core domain, on each ``core_clk`` edge in reset:
+
+.. code-block:: text
+
+   if !req_s: ack = 0
+   clear_cmd = 0
+   no command is taken, and the read hold keeps its value
+
 The conditions use the values registered before the edge. A clear command
 taken while a clear runs is acknowledged at the end of the next clear, which
 the pending flag starts. ``seed_stable`` and the three seed samples behind
 it have no reset and keep running while the core is in reset.
 
-Every crossing goes through a two-flop synchronizer. The seed crosses one
-bit a synchronizer, so ``seed_stable`` only takes a value that all eight
-bits agree on, and a seed changing under a reset exit loads either the old
-or the new value, never a mix. The command and the read hold are held
+Because the seed bits cross one by one, ``seed_stable`` only takes a value
+that all eight bits agree on, and a seed changing under a reset exit loads
+either the old or the new value, never a mix. The command and the read hold are held
 steady from the handshake's start to its end, so they cross as qualified
 data.
 
@@ -659,16 +673,22 @@ A core reset alone:
 * empties the pipeline and the queue, and drops every in-flight block and
   retire;
 * zeroes H, P, the snapshots, the tag, ``tc``, the counters, the outputs
-  and the core side of the register handshake;
+  and the clear command;
+* keeps the acknowledge while the request level is up, and the read hold
+  (which has no reset), so a command that the core finished before the
+  reset is not taken again, and a read returns the value taken at its
+  acknowledge;
 * loads ``thr`` from ``seed_stable`` in every cycle of the reset;
 * leaves a clear pending, so the tables are cleared before the first
   request is taken. ``ret_ready`` rises as soon as the reset ends, and
   ``req_ready`` after the 256 clear tokens.
 
-The register port starts no access while it sees the core in reset, and a
-crossing that the core has not yet acknowledged waits for the core to leave
-reset. So ``csr_ack`` only rises for work that the core has done, and an
-access that was waiting completes after the core leaves reset. A core reset
+The register port starts no access while it sees the core in reset, and the
+core takes no command while it is in reset. A crossing that the core has
+not yet acknowledged (a clear under way, say) waits for the core to leave
+reset and is then taken again and done once. So ``csr_ack`` only rises for
+work that the core has done, and an access that was waiting completes after
+the core leaves reset. A core reset
 also empties the fifteen-tag window: a redirect may only name tags delivered
 after the reset ends.
 
@@ -683,8 +703,9 @@ reset. The new enable and seed reach the core through their
 synchronizers, and the threshold keeps its value until the next seed load
 or core reset.
 
-Because each side's reset returns its own level to idle, what a reset of
-one domain alone does never depends on earlier register traffic.
+A register domain reset returns the request level to idle, and a core reset
+lets the acknowledge fall as soon as the request level is low, so what a
+reset of one domain alone does never depends on earlier register traffic.
 
 
 Requests that meet
@@ -719,6 +740,13 @@ Requests that meet
      - ``ret_ready`` is low, the retire waits
    * - register access during a core reset
      - held until the core leaves reset
+   * - core reset after the core acknowledged a command, request level
+       still high
+     - the acknowledge stays high through the reset, the command is not
+       taken again, and a read returns the value taken at the acknowledge
+   * - core reset while a clear command waits for its last token
+     - the command is forgotten, taken again once the core leaves reset,
+       and acknowledged at the end of a clear that starts after the reset
    * - seed write and a core reset exit
      - the threshold is the old or the new seed
 

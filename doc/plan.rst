@@ -628,7 +628,8 @@ Resets
 ``core_rst_n`` and ``csr_rst_n`` are asynchronous at their pins and pass
 ``reset_sync`` (two flops and a third) in their own domain. After that the
 reset is synchronous, because the kit's scan flops have no clear pin. The
-reset is also part of every clock gate's enable, so gated groups reset too.
+reset is also part of the enable of every clock gate whose registers have a
+reset value, so gated groups reset too.
 What each reset does alone is in the bpu interface specification, Resets.
 
 
@@ -861,7 +862,9 @@ root. It also asserts the fifteen-tag rule.
    * - ``reset_core``
      - core reset alone in mid-traffic after an odd and an even number of
        register commands, an access in the first cycle after it, the clear
-       that follows
+       that follows, core resets 0 to 4 cycles after a clear's acknowledge
+       with a seed write and a threshold read after each, and reads
+       acknowledged just before a core reset
    * - ``reset_csr``
      - register reset alone in mid-traffic, likewise
    * - ``queue_full``
