@@ -320,6 +320,16 @@ step found its only misses in the redirect port paths, caused by hold
 delay cells that the flow had put in, while the restore path and the loop
 kept +63.2 and +183.6 ps (`first timing step <grade_first_timing.rst>`__).
 
+Release 2.1 changes ``rtl/csr.sv`` for two failing cases of the register
+handshake across a core reset. A core reset cleared the core's acknowledge
+while the synchronized request level still showed the access that had just
+finished, so the core took that command again after the reset, and a
+retaken clear then acknowledged the next access (a SEED write that was
+never done). The core also took commands in reset, so the read hold
+reloaded under a read whose acknowledge had just risen, and the read
+returned the counter's reset value. Both fail in ``reset_core`` on the RTL
+before the change (`release 2.1 <release21.rst>`__).
+
 The outline that 54% utilization gives for the frozen netlist, counting
 its 6,161.8 um2 of standard cells as placed and the nine SRAMs of 1,404.48
 um2 each, is a core of 228.42 x 152.28 um (34,783.8 um2). With the 2.16 um
