@@ -450,8 +450,8 @@ found G1 to G5. G6 to G8 came up while the plan was carried out.
      - The check reads sign-off's SS parasitics, as the clock tree check
        does.
      - the own history-loop check on sign-off's parasitics in the clean
-       ``make signoff`` (clean-10: 216.1 ps at 937.5 ps, restore path
-       69.7 ps)
+       ``make signoff`` (clean-12: 219.9 ps at 937.5 ps, restore path
+       70.5 ps)
    * - G7
      - At 937.5 ps the crossing bound of 1000 ps was over one core period,
        so the seed bits were no longer sure to reach their first stages

@@ -81,13 +81,14 @@ The views are written under ``build/`` and are not committed. One set of
 views serves both speed grades: the layout, the netlist, the parasitics and
 the Liberty models do not depend on the period, and only the functional
 SDC comes in two, ``bpu.sdc`` at 937.5 ps and ``bpu_1066.sdc`` at 1066.6
-ps. Release 2.0 keeps release 1.2's outline, pins, pin order, layers and
-blockages, so its abstract takes release 1.2's slot (``make
-abstract-compare`` with release 1.2's LEF as the reference). ``make
-signoff`` rebuilds release 2.0 from a clean checkout to GDS, makes its
-views, runs the sign-off command at both periods and the project's own
-checks. It takes hours. Releases 1.1 and 1.2 rebuild from their release
-commit (README, Rebuilding releases 1.1 and 1.2).
+ps. Release 2.1 keeps release 1.2's outline, pins, pin order, layers and
+supply straps (``make views-check`` holds the abstract to the die and the
+pin plan), so its abstract takes the slot of releases 1.2 and 2.0. Its
+layout, netlist and timing models are new, because the register port's
+RTL changed. ``make signoff`` rebuilds release 2.1 from a clean checkout
+to GDS, makes its views, runs the sign-off command at both periods and the
+project's own checks. It takes about two hours. Earlier releases rebuild
+from their release commits (README, Rebuilding earlier releases).
 
 The kit has no layout for ``fakeram_256x128``, so the GDS holds each SRAM
 as an empty cell of that name, and the real SRAM layout must be merged in
@@ -173,7 +174,7 @@ What each budget leaves the chip is the budget itself: the block meets
 its share of the cycle with the slack below to spare, which the chip may
 not use unless the budgets are renegotiated.
 
-.. list-table:: Worst port slack of release 2.0 (clean-10), functional mode,
+.. list-table:: Worst port slack of release 2.1 (clean-12), functional mode,
    the block's own timing in sign-off and the placed test top (ps)
    :header-rows: 1
 
@@ -185,47 +186,47 @@ not use unless the budgets are renegotiated.
      - block, hold at FF
      - test top, hold at FF
    * - ``req_*`` (in and ``req_ready``)
-     - +47.3
-     - +88.7
-     - +176.4
-     - +217.8
-     - +19.4
-     - +62.7
+     - +27.1
+     - +80.5
+     - +156.2
+     - +209.6
+     - +14.1
+     - +62.3
    * - ``pred_*`` (out)
-     - +82.9
-     - +125.8
-     - +212.0
-     - +254.9
-     - +74.4
-     - +96.6
-   * - ``redir_*`` (in)
-     - +46.5
-     - +108.5
-     - +175.6
-     - +237.6
-     - +22.4
-     - +67.3
-   * - ``ret_*`` (in and ``ret_ready``)
-     - +98.2
-     - +168.6
-     - +227.3
-     - +297.7
-     - +23.1
-     - +65.9
-   * - ``csr_*`` (data, without the reset)
-     - +1,981.1
-     - +2,013.3
-     - +1,981.1
-     - +2,013.3
-     - +18.6
      - +33.8
+     - +86.2
+     - +162.9
+     - +215.3
+     - +81.5
+     - +111.5
+   * - ``redir_*`` (in)
+     - +71.9
+     - +147.1
+     - +201.0
+     - +276.2
+     - +5.4
+     - +54.3
+   * - ``ret_*`` (in and ``ret_ready``)
+     - +129.9
+     - +203.5
+     - +259.0
+     - +332.6
+     - +36.8
+     - +84.8
+   * - ``csr_*`` (data, without the reset)
+     - +1,976.6
+     - +2,011.1
+     - +1,976.6
+     - +2,011.1
+     - +17.6
+     - +33.2
    * - ``scan_*``
-     - +118.0
-     - +188.4
-     - +182.5
-     - +253.0
-     - +20.2
-     - +48.3
+     - +111.0
+     - +191.4
+     - +175.6
+     - +255.9
+     - +18.0
+     - +51.2
 
 The block's figures are the worst sign-off slack of a path that starts or
 ends at a port of the group, as ``make port-slack`` reads them from each
@@ -235,8 +236,8 @@ test top's come from ``make top-timing`` on the release views, with a flop
 of the kit at each port, the budgets as its clock-to-output or setup
 time, ideal clocks, and the block's Liberty at SS and at FF, each read in
 a session of its own, once with the core clock at 937.5 ps and once at
-1066.6 ps. Hold does not depend on the period. The top reads 32 to 70 ps
-more setup slack and 15 to 45 ps more hold slack than the block. The cause is how each side places the block's
+1066.6 ps. Hold does not depend on the period. The top reads 35 to 80 ps
+more setup slack and 16 to 49 ps more hold slack than the block. The cause is how each side places the block's
 clock. The block's own constraints count a port from the clock at a
 reference register at the mean arrival, take that clock early and the
 capturing register's clock late, each with the 5% derate, so the spread
@@ -254,10 +255,9 @@ arc, -52.9 ps, which leaves +53.0 ps for a top flop launching at the
 edge. So the chip should keep the block's budgets as they stand rather
 than take this slack, apply its own derate to the models, and clock the
 block at its mean register arrival. The worst hold port group of release
-2.0, ``csr_*`` at +18.6 ps at FF with ``req_*`` next at +19.4 ps, has the
-least room: the chip must not
-let an input change before the clock reaches the block's port registers
-(the minimum delay of 0).
+2.1, ``redir_*`` at +5.4 ps at FF with ``req_*`` next at +14.1 ps, has the
+least room: the chip must not let an input change before the clock
+reaches the block's port registers (the minimum delay of 0).
 
 At 937.5 ps release 1.2's layout missed the redirect ports by 57.9 ps in
 sign-off, while its test top still read +11.9 ps for them. So the test top
@@ -279,8 +279,8 @@ Because the port budgets count from the clock at the block's registers,
 the chip times its side of every port with the spine tap plus that
 insertion delay.
 
-.. list-table:: Clock arrival at the block's registers, release 2.0
-   (clean-10)
+.. list-table:: Clock arrival at the block's registers, release 2.1
+   (clean-12)
    :header-rows: 1
 
    * - figure
@@ -289,50 +289,50 @@ insertion delay.
      - FF
      - source
    * - ``core_clk`` mean arrival at the registers (ps)
-     - 265.1
-     - 206.6
-     - 175.7
+     - 267.0
+     - 207.9
+     - 176.7
      - sign-off, ``clocks``
    * - ``core_clk`` latest arrival, insertion by the plan's measure (ps)
-     - 304
+     - 315
      -
      -
      - own ``clock_tree`` check, late arrivals with the 5% derate
    * - ``core_clk`` skew (ps)
-     - 38 (own), 35.3 (sign-off)
+     - 58 (own), 54.1 (sign-off)
      -
      -
      - own check, sign-off
    * - ``core_clk`` port register skew from the mean (ps)
-     - 17.9
-     - 14.0
-     - 12.3
+     - 21.6
+     - 19.1
+     - 18.0
      - sign-off, 335 port registers (limit 46.9 at 937.5 ps, 53.3 at
        1066.6 ps)
    * - ``csr_clk`` mean arrival (ps)
-     - 99.5
-     - 77.1
-     - 65.7
+     - 97.4
+     - 75.4
+     - 64.3
      - sign-off
    * - ``csr_clk`` latest arrival and skew (ps)
-     - 112 and 11
+     - 110 and 11
      -
      -
      - own check
    * - worst register clock slew (ps)
      -
-     - 34.8
+     - 42.7
      -
      - sign-off, limit 60 at TT
 
 The chip should balance its tree to the block's mean register arrival
-(265.1 ps at SS for ``core_clk``), which is what the budgets count from:
+(267.0 ps at SS for ``core_clk``), which is what the budgets count from:
 sign-off times the ports from a register whose clock arrives at that
-mean, and the 335 port registers lie within 17.9 ps of it. The tree is the
+mean, and the 335 port registers lie within 21.6 ps of it. The tree is the
 same at both periods. The flow hangs the SRAM clock pins on tree nets that its
 estimates put 51 to 54 ps ahead of the register mean (see the design
 specification, Hold at the SRAM pins); on sign-off's parasitics they land
-from 4.8 to 19.9 ps behind the mean (own check, release 2.0), so the hold
+from 0.0 to 13.1 ps behind the mean (own check, release 2.1), so the hold
 buffers at the SRAM inputs carry that margin. No port path passes through
 an SRAM.
 
@@ -360,7 +360,9 @@ After a core reset the block clears its tables with 256 clear tokens.
 ``ret_ready`` rises as soon as the domain leaves reset, but ``req_ready``
 stays low for the 256 cycles of the clear, so fetch sees the first
 ``req_ready`` a few cycles after that. A register access made during a core
-reset is held and completes after the core leaves reset.
+reset is held and completes after the core leaves reset. An access that
+the core acknowledged just before a core reset completes once, and a read
+returns the value that the core took at its acknowledge.
 
 A reset of one domain alone is allowed at any time. What it keeps and what
 it drops is in the bpu interface specification, Resets.
@@ -409,7 +411,7 @@ and chain 15 holds the ``csr_clk`` flops, on ``scan_in[15:0]`` and
 ``scan_out[15:0]``, with ``scan_en`` high for shift. Shift runs at 100 MHz
 on both clocks. Every clock gate takes ``scan_en`` as its test enable, so
 every flop shifts. ``scan_en`` must be low in functional mode. In releases
-1.0 to 2.0 chains 0 to 14 hold 735 or 736 flops each (eight of 736, seven of
+1.0 to 2.1 chains 0 to 14 hold 735 or 736 flops each (eight of 736, seven of
 735) and chain 15 holds 65, 11,098 flops in all
 (``build/views/bpu_scan_chains.txt``). Every stage inverts, so the
 parity at each flop is in the chain file; the own ``scan_shift`` check
@@ -422,7 +424,7 @@ Power
 ``VDD`` and ``VSS`` are the M9 straps of the block's M8 and M9 mesh, and
 the chip's grid connects to them. Signals inside the block stop at M7.
 
-.. list-table:: Power and static drop of release 2.0 (clean-10) on the
+.. list-table:: Power and static drop of release 2.1 (clean-12) on the
    workload
    :header-rows: 1
 
@@ -432,25 +434,25 @@ the chip's grid connects to them. Signals inside the block stop at M7.
      - 1066.6 ps, TT
      - 1066.6 ps, SS
    * - total power (mW)
-     - 77.59
-     - 77.27
-     - 68.54
-     - 68.35
+     - 77.68
+     - 77.36
+     - 68.62
+     - 68.44
    * - of it the nine SRAMs (mW, estimate)
      - 68.81
      - 68.80
      - 60.71
      - 60.70
    * - internal, switching, leakage (mW)
-     - 31.38, 3.95, 1.32
-     - 30.73, 3.27, 2.32
-     - 27.64, 3.59, 1.31
-     - 27.06, 2.97, 2.31
+     - 31.44, 3.98, 1.32
+     - 30.79, 3.29, 2.33
+     - 27.69, 3.62, 1.32
+     - 27.11, 3.00, 2.33
    * - clock network (mW)
-     - 3.84
-     - 3.95
-     - 3.35
-     - 3.52
+     - 3.92
+     - 4.04
+     - 3.42
+     - 3.59
    * - static drop, VDD and VSS (share of the supply)
      - 0.756%, 0.709%
      - 0.933%, 0.876%
@@ -471,7 +473,7 @@ estimate for each (4.55 mW at 937.5 ps, 4 mW at 1066.6 ps) plus what their
 typical-only Liberty states, so it does not change with the corner and
 every figure above that includes it is an estimate. The drop is static,
 from the M9 pins with ideal supplies; the map of the 937.5 ps run at TT is
-``runs/ir_drop_r20.png`` (``make drop-map``).
+``runs/ir_drop_r21.png`` (``make drop-map``).
 
 The static drop inside the block is at most 2% on each rail, measured from
 the M9 pins at the workload's power plus the specification's estimate for
@@ -491,7 +493,7 @@ each of ``XOR2x2``, ``XNOR2x2``, ``AO22x2``, ``AOI22x1``, ``NAND2x2``,
 slack that the specification keeps on the history loop is there for such
 an ECO.
 
-.. list-table:: Spare groups of release 2.0 (clean-10)
+.. list-table:: Spare groups of release 2.1 (clean-12)
    :header-rows: 1
 
    * - group
@@ -500,15 +502,15 @@ an ECO.
      - beside
    * - ``index``
      - 2
-     - (150.4, 48.2)
+     - (156.0, 48.8)
      - the index registers, where the history loop ends
    * - ``history``
      - 2
-     - (85.1, 22.0)
+     - (82.2, 23.3)
      - the global history
    * - ``request``
      - 1
-     - (77.2, 52.5)
+     - (76.7, 55.3)
      - the request registers
    * - ``band0``, ``band1``, ``band2``
      - 1 each
@@ -522,9 +524,9 @@ registers, with no cell added, removed, moved or resized. Every spare group
 then lay in the middle of the band, so a register far from them drove a
 leg of about 100 um from its own x1 flop, which read 323.7 ps of slew in
 one attempt, over the 320 ps limit. The ECO stage now routes input legs
-over 50 um at twice the layer spacing, and release 2.0 keeps one set
+over 50 um at twice the layer spacing, and from release 2.0 one set stands
 beside the request registers, in place of release 1.1's fourth band group.
-Release 2.0 carries the path-bits change in its RTL, so all 64 spares are
+The path-bits change is in the RTL since release 2.0, so all 64 spares are
 free.
 
 The metal ECO stage (``flow/metal_eco.tcl``) and its netlist comparison
@@ -549,7 +551,7 @@ What the views leave out
   an SRAM, including the SRAMs' share of the power, is an estimate.
 * The Liberty models carry no OCV derate, and they give the clock tree as
   a minimum and maximum path. On the release views the placed test top
-  read 32 to 70 ps more setup slack and 15 to 45 ps more hold slack than
+  read 35 to 80 ps more setup slack and 16 to 49 ps more hold slack than
   the block's own port timing (table under Port timing). The chip should
   apply its own 5% derate to the models and clock the block at its mean
   arrival.

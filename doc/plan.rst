@@ -214,8 +214,8 @@ routed database at 1,066.6 ps, where sign-off's parasitics give 312.7 ps
 for the same paths (``has_first`` to ``global_history[231]``). It also
 reports the restore path (the redirect registers through the checkpoint
 selection into the history) beside the loop, without a limit of its own.
-On release 2.0 at 937.5 ps it reads 216.1 ps for the loop and 69.7 ps for
-the restore path (clean-10).
+On release 2.1 at 937.5 ps it reads 219.9 ps for the loop and 70.5 ps for
+the restore path (clean-12).
 
 
 Index lag and redirect
@@ -970,7 +970,7 @@ runs read ``tests/cases_1067/`` through ``+cases``. Register reads in
 traffic land on other core cycles at the faster period (the bpu interface,
 Release 2.0), so the case generator ``tests/gen_cases.py`` takes a period
 and writes ``tests/cases_1067/`` at 937.5 ps. At 1,066.6 ps it must
-reproduce the locked ``tests/cases/`` byte for byte. ``make cases-check``
+reproduce the locked cases in ``tests/cases/`` byte for byte. ``make cases-check``
 in CI regenerates both folders and compares them, and its negative run
 spoils one case, which it must find.
 
@@ -1075,5 +1075,21 @@ Sign-off
 ``signoff/bpu_1067.toml`` and then ``signoff/bpu.toml`` on the same build,
 followed by the own checks at 937.5 ps on the parasitics of the first run.
 It passes when both configurations give SIGNOFF PASS and every own check
-passes. Releases 1.1 and 1.2 are rebuilt from their release commit f3eec3c
-with that commit's ``make signoff``.
+passes. Release 2.0 is rebuilt by ``make signoff`` at 0ea2bec, and
+releases 1.1 and 1.2 from their release commit f3eec3c with that commit's
+``make signoff``.
+
+
+Release 2.1
+-----------
+
+Release 2.1 changes the core side of the register handshake in ``csr``
+(the bpu interface, Register port and Resets). In a core reset the core
+keeps its acknowledge while the request level is up and takes no command,
+so a command that it finished just before the reset is not taken again,
+and the read hold keeps the value taken at the acknowledge until the
+request level falls. The 900 ps bound and the hold false path on
+``u_csr.read_hold`` in ``constraints/bpu_common.sdc`` rest on that hold
+being steady, which now also holds across a core reset. The flow, the
+constraints, the outline and the pins are release 2.0's, and the block is
+laid out again from the new RTL and signed off at both periods.

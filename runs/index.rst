@@ -2,7 +2,7 @@ bpu runs
 ========
 
 Each run is named by its stage and the time its report was written
-(2026-12-19 to 2026-12-21, UTC). Runs from step-937 on are timed at
+(2026-12-19 to 2026-12-22, UTC). Runs from step-937 on are timed at
 937.5 ps unless a period is named. Timing is in ps, at SS (0.63 V, 100 C)
 for setup and FF for hold, with 5% OCV and the specification's uncertainty.
 Runs before detailed routing use estimated wire parasitics.
@@ -277,6 +277,16 @@ Runs before detailed routing use estimated wire parasitics.
      - 0
      - 0
      - 7,668.6
+   * - clean-12
+     - ``make signoff`` at c6ac32f from an empty build folder; release 2.1
+       (register handshake across a core reset) SIGNOFF PASS at 937.5 ps
+       and at 1066.6 ps (setup +156.2 ps there)
+     - +27.1
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 7,694.3
 
 Cell areas leave out taps and the SRAMs (12,640.3 um2). The TNS column is
 in ps. From route-0355 on, timing is sign-off's, on its own extraction, and
@@ -300,6 +310,7 @@ Records
 - `Release 1.2: ECO runs eco12-a and eco12-b, clean runs clean-7 to clean-9 <rel12.rst>`__
 - `First timing step of the 937.5 ps grade <grade_first_timing.rst>`__
 - `Release 2.0: grade-a and clean-10 <release20.rst>`__
+- `Release 2.1: the register handshake across a core reset, clean-12 <release21.rst>`__
 
 RTL freeze
 ----------

@@ -10,15 +10,16 @@ table sit in nine 256 x 128 SRAMs (`fakeram_256x128`). The register port
 runs on its own 250 MHz `csr_clk`, and the block is built flat in ASAP7 on a
 die of 234.90 x 156.60 um.
 
-Release 2.0 is one hard macro for both speed bins of the chip: `core_clk`
+Release 2.1 is one hard macro for both speed bins of the chip: `core_clk`
 at 937.5 ps (1,066.7 MHz, LPDDR5X 8533 MT/s divided by eight) and at
 1066.6 ps (937.5 MHz, LPDDR5X 7500 MT/s divided by eight). It has release
-1.2's function, outline, pins and abstract, and one build is signed off at
+2.0's function with the register handshake mended across a core reset,
+release 1.2's outline, pins and abstract, and one build is signed off at
 both periods.
 
-![routed layout of release 2.0](runs/final_r20.png)
+![routed layout of release 2.1](runs/final_r21.png)
 
-The picture is the routed block of release 2.0 (clean-10): the nine SRAMs
+The picture is the routed block of release 2.1 (clean-12): the nine SRAMs
 in a row along the north edge, the logic band below them, and the M5 to M7
 signal wiring (supplies hidden).
 
@@ -65,74 +66,87 @@ its inputs or its settings changes.
 
 ## Results
 
-Release 2.0 comes from run clean-10: `make signoff SIGNOFF_ARGS=--record`
-on a fresh clone of commit 8b97499 with an empty build folder, at the
+Release 2.1 comes from run clean-12: `make signoff SIGNOFF_ARGS=--record`
+on a fresh clone of commit c6ac32f with an empty build folder, at the
 pinned eight threads. It ran synthesis to GDS, the ECO stage and the views
-in 6,165 s, then `signoff run signoff/bpu_1067.toml` (937.5 ps) and
+in 5,515 s, then `signoff run signoff/bpu_1067.toml` (937.5 ps) and
 `signoff run signoff/bpu.toml` (1066.6 ps) on that build and the six own
-checks, 2 h 19 min in all. Both configurations ended SIGNOFF PASS (28
+checks, 2 h 6 min in all. Both configurations ended SIGNOFF PASS (28
 passed each; frozen, antenna, rebuilt, levels, faults and record not
-applicable), and every own check passed. `make signoff-release` on clean-10's build at ae32d2d, which runs each configuration with `--release`, gave SIGNOFF PASS with the release bars on both (29 passed each, `record` 19 of 19 against clean-10's recorded figures), with `signoff/pending` empty. The record is
-[release 2.0](runs/release20.rst). Timing is sign-off's, on its own
+applicable), and every own check passed. `make signoff-release` on clean-12's build at a9f1c97, which runs each
+configuration with `--release`, gave SIGNOFF PASS with the release bars on
+both (29 passed each, `record` 19 of 19 against clean-12's recorded
+figures), with `signoff/pending` empty. The record is
+[release 2.1](runs/release21.rst). Timing is sign-off's, on its own
 extraction, at SS (0.63 V, 100 C) for setup and FF for hold unless a corner
 is named. Figures that pass through an SRAM rest on its typical-only
 Liberty and are estimates.
 
-| target | specification | 2.0 at 937.5 ps (clean-10, `bpu_1067.toml`) | 2.0 at 1066.6 ps (clean-10, `bpu.toml`) | release 1.2 (f3eec3c, clean-8) | source |
+| target | specification | 2.1 at 937.5 ps (clean-12, `bpu_1067.toml`) | 2.1 at 1066.6 ps (clean-12, `bpu.toml`) | release 2.0 at 937.5 ps (0ea2bec, clean-10) | source |
 |---|---|---|---|---|---|
-| core clock, setup | slack at least 0 at the period | +42.3 ps at SS (TT +127.2, FF +166.8) | +171.4 ps at SS (TT +256.3, FF +295.9) | +71.2 ps at SS, 1066.6 ps (-57.9 ps timed at 937.5 ps) | sign-off |
-| hold | slack at least 0 | +10.9 ps at FF (SS +33.3, TT +22.4), both modes | the same | +9.9 ps at FF | sign-off |
-| register port clock, scan shift clock | 4 ns, 10 ns | met in both modes at SS, TT and FF (shift setup +284.6 ps at SS) | the same | met (shift setup +480.7 ps) | sign-off |
-| port registers from the mean clock arrival | 5% of the period | 17.9 ps (limit 46.9) | 17.9 ps (limit 53.3) | 19.0 ps | sign-off |
+| core clock, setup | slack at least 0 at the period | +27.1 ps at SS (TT +119.4, FF +172.2) | +156.2 ps at SS (TT +248.5, FF +301.3) | +42.3 ps at SS | sign-off |
+| hold | slack at least 0 | +5.4 ps at FF (SS +21.9, TT +15.2), both modes | the same | +10.9 ps at FF | sign-off |
+| register port clock, scan shift clock | 4 ns, 10 ns | met in both modes at SS, TT and FF (shift setup +284.0 ps at SS) | the same | met (shift setup +284.6 ps) | sign-off |
+| port registers from the mean clock arrival | 5% of the period | 21.6 ps (limit 46.9) | 21.6 ps (limit 53.3) | 17.9 ps | sign-off |
 | latency, no training pending | at most 8 cycles | 7 | 7 | 7 | bench, in sign-off |
 | blocks per 1,000 cycles, no training | at least 1000 | 1000 | 1000 | 1000 | bench, in sign-off |
 | blocks per 1,000 cycles, one update per eight blocks | at least 800 | 800 | 800 | 800 | bench, in sign-off |
-| clock insertion delay at SS | at most 350 ps | 304 ps latest register arrival (sign-off's mean 265.1 ps) | the same network | 307 ps (mean 264.2 ps) | own `clock_tree` check on sign-off's SPEF |
-| clock skew at SS | at most 80 ps | 38 ps (sign-off 35.3 ps) | the same | 44 ps (sign-off 39.9 ps) | own `clock_tree` check |
-| clock slew at TT | at most 60 ps | 34.8 ps | 34.8 ps | 40.8 ps | sign-off |
-| history loop setup slack at SS | at least 53 ps at 937.5 ps | 216.1 ps; restore path 69.7 ps | not run at this period | 312.7 ps on sign-off's SPEF at 1066.6 ps, 183.6 ps timed at 937.5 ps (restore 63.2 ps) | own `history_loop` check |
-| SLVT share of cells | at most 25% | 9.5% | the same cells | 9.1% | own `vt_share` check |
-| starting utilization | at most 57% (2.0), 54% (1.2) | 54.02% | the same | 54.06% | own `utilization` check |
-| outline and pins | release 1.2's | 234.90 x 156.60 um, width 1.500 x height; abstract equal to release 1.2's (429 pins, 15 blockage layers) | the same | 234.90 x 156.60 um | own checks, `make abstract-compare`, sign-off goal |
-| static IR drop | at most 2% a rail | 0.756% VDD, 0.709% VSS at TT (SRAMs 4.55 mW each); 0.933% and 0.876% at SS | 0.667% VDD, 0.626% VSS at TT (SRAMs 4 mW each); 0.823% and 0.773% at SS | 0.667%, 0.626% at TT | sign-off, `make power-ss`, `make power-ss-1066` |
-| slew | Liberty's and 320 ps | 247.1 ps worst at SS, no pin over | the same | 276.2 ps | sign-off |
-| cells | about 50,000 planned | 39,099 synthesized, 42,888 after routing (taps and fillers aside) | the same build | 39,099 and 42,789 | sign-off |
+| clock insertion delay at SS | at most 350 ps | 315 ps latest register arrival (sign-off's mean 267.0 ps) | the same network | 304 ps (mean 265.1 ps) | own `clock_tree` check on sign-off's SPEF |
+| clock skew at SS | at most 80 ps | 58 ps (sign-off 54.1 ps) | the same | 38 ps (sign-off 35.3 ps) | own `clock_tree` check |
+| clock slew at TT | at most 60 ps | 42.7 ps | 42.7 ps | 34.8 ps | sign-off |
+| history loop setup slack at SS | at least 53 ps at 937.5 ps | 219.9 ps; restore path 70.5 ps | not run at this period | 216.1 ps; restore path 69.7 ps | own `history_loop` check |
+| SLVT share of cells | at most 25% | 9.5% | the same cells | 9.5% | own `vt_share` check |
+| starting utilization | at most 57% | 54.03% | the same | 54.02% | own `utilization` check |
+| outline and pins | release 1.2's | 234.90 x 156.60 um, width 1.500 x height; abstract on the die with the 427 signal pins on their planned edges and layers | the same | 234.90 x 156.60 um, abstract equal to release 1.2's | own checks, `make views-check`, sign-off goal |
+| static IR drop | at most 2% a rail | 0.756% VDD, 0.709% VSS at TT (SRAMs 4.55 mW each); 0.933% and 0.876% at SS | 0.667% VDD, 0.626% VSS at TT (SRAMs 4 mW each); 0.823% and 0.773% at SS | 0.756%, 0.709% at TT | sign-off, `make power-ss`, `make power-ss-1066` |
+| slew | Liberty's and 320 ps | 256.0 ps worst at SS, no pin over | the same | 247.1 ps | sign-off |
+| cells | about 50,000 planned | 39,272 synthesized, 43,179 after routing (taps and fillers aside) | the same build | 39,099 and 42,888 | sign-off |
 | SRAMs | nine 256 x 128 | nine `fakeram_256x128` | the same | the same | |
 | line and branch coverage | at least 90% | 99.13% and 96.97% | 99.13% and 96.97% | 99.13% and 96.97% | sign-off |
 | mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off |
-| power on the workload | | 77.59 mW at TT, 68.81 mW of it the SRAMs (estimate); 77.27 mW at SS | 68.54 mW at TT, 60.71 mW of it the SRAMs; 68.35 mW at SS | 68.54 mW at TT | sign-off (TT), `make power-ss`, `make power-ss-1066` (SS) |
-| DRC, LVS, routing | clean | clean (the deck on 77 of 384 windows, as sign-off samples; 36,349 markers in 16 rules that stock blocks break too are not judged) | the same | clean | sign-off |
+| power on the workload | | 77.68 mW at TT, 68.81 mW of it the SRAMs (estimate); 77.36 mW at SS | 68.62 mW at TT, 60.71 mW of it the SRAMs; 68.44 mW at SS | 77.59 mW at TT | sign-off (TT), `make power-ss`, `make power-ss-1066` (SS) |
+| DRC, LVS, routing | clean | clean (the deck on 77 of 384 windows, as sign-off samples; 36,654 markers in 16 rules that stock blocks break too are not judged) | the same | clean | sign-off |
 
 The history loop check runs at the flow's period, 937.5 ps, where its
-limit stands. Release 1.2's loop figure of 487.3 ps in its own records
-came from the check's own extraction; read on sign-off's parasitics, as
-the check now does, the same database gives 312.7 ps at 1066.6 ps (design
-review G6).
+limit stands.
 
-## Release 2.0
+## Release 2.1
 
-Timed at 937.5 ps, release 1.2's routed database failed only ten
-endpoints, all redirect port paths into `u_history.redirect_select`,
-at -57.9 ps at worst, and 208.6 ps of that path were two hold delay cells
-that the flow had put in (one by placement against an ideal clock, one by
-the ECO stage at 1066.6 ps, where setup was to spare). The restore path
-kept +63.2 ps and the loop +183.6 ps
-([first timing step](runs/grade_first_timing.rst)). So no RTL change was
-made for the grade. The flow changes: synthesis at 937.5 ps, the outline as
-numbers in the floorplan, placement's hold repair kept off the input ports
-until the tree is built, one of the 64 spare sets moved beside the request
-registers, the functional SDC split by period, the crossing bound cut to
-900 ps, and the history loop check on sign-off's parasitics. At 937.5 ps
-the redirect ports now keep +46.5 ps, the request ports +47.3 ps and the
-prediction outputs +82.9 ps of setup (`make port-slack`). The worst setup
-path of the block, +42.3 ps, runs from `u_trainer.train_flag[12]` into
-`g_bank[0]`'s SRAM write data, and rests on the SRAM's typical-only
-Liberty.
+Release 2.0 could take a register command twice across a core reset. A
+core reset cleared the core's acknowledge while its synchronized request
+level still showed the access that had just finished, so the core took
+that command again after the reset, and a retaken clear then acknowledged
+the next access (a SEED write that was never done). The core also took
+commands in reset, so a counter read acknowledged just before a core reset
+could return the counter's reset value, and the read hold could change
+under the register side's sampling edge. In `rtl/csr.sv` the core now
+keeps its acknowledge in reset while the request level is up and takes no
+command in reset. The model, the interface specification (Register port,
+Resets, Requests that meet) and the `reset_core` run follow, and
+`reset_core` fails on release 2.0's RTL at both periods.
 
-## Rebuilding releases 1.1 and 1.2
+The block was laid out again by release 2.0's flow. Against release 2.0,
+setup at 937.5 ps fell from +42.3 to +27.1 ps (now at the `req_ready`
+output), hold at FF from +10.9 to +5.4 ps (the redirect port into
+`u_history.redirect_select[11]`), and the clock skew rose from 38 to
+58 ps. The figures and the stage-by-stage comparison are in the
+[release 2.1 record](runs/release21.rst); release 2.0's grade work is in
+[release 2.0](runs/release20.rst).
+
+## Rebuilding earlier releases
+
+Release 2.0 is rebuilt by `make signoff` at commit 0ea2bec, in a clone
+beside the current lock folder. At 0ea2bec, `signoff run --only lock` on
+both configurations passes with the current lock:
+
+```
+PASS  lock         3 of 3 items passed, 0 s
+```
 
 Releases 1.1 and 1.2 are rebuilt from commit f3eec3c, whose `make signoff`
-builds release 1.1 and then release 1.2's metal ECO on it. Clone the
+builds release 1.1 and then release 1.2's metal ECO on it
+(`flow/metal_eco.tcl` and `flow/netlist_diff.py`, which stay in the tree
+for the next metal ECO and are not part of the current build). Clone the
 repository and check out f3eec3c. The lock of those releases was
 `signoff/bpu.limits.toml` alone, so the lock folder that the sign-off
 command reads beside the checkout must hold only that file, at the same
@@ -148,64 +162,71 @@ limits file:
 PASS  lock         1 of 1 items passed, 0 s
 ```
 
-and this with the current lock:
+and this with the current lock (run again for release 2.1):
 
 ```
-        fail files: 22 of 31 locked files are missing or changed: signoff/bpu_1067.limits.toml, tb/bpu_tb.sv, tests/cases/clear.core, tests/cases/clear.csr, tests/cases/enable.core and 17 more
+        fail files: 20 of 29 locked files are missing or changed: signoff/bpu_1067.limits.toml, tb/bpu_tb.sv, tests/cases/clear.core, tests/cases/clear.csr, tests/cases/enable.core and 15 more
 ```
 
 ## Status
 
-Release 2.0 is signed off for both bins. clean-10's `make signoff` on a
-fresh clone of 8b97499 from an empty build folder ended with SIGNOFF PASS
+Release 2.1 is signed off for both bins. clean-12's `make signoff` on a
+fresh clone of c6ac32f from an empty build folder ended with SIGNOFF PASS
 on `signoff/bpu_1067.toml` (937.5 ps) and on `signoff/bpu.toml`
-(1066.6 ps), and with the six own checks passing. The release runs of both configurations on its
-build at ae32d2d passed the release bars (29 passed each, `record` 19
-of 19), and
-`signoff/pending` is empty. Releases 1.1 and 1.2 stay signed off at
-f3eec3c (see above).
+(1066.6 ps), and with the six own checks passing. The release runs of
+both configurations on its build at a9f1c97 passed the release bars (29
+passed each, `record` 19 of 19), and
+`signoff/pending` is empty. Release 2.1 replaces release 2.0, which
+rebuilds at 0ea2bec, and releases 1.1 and 1.2 rebuild at f3eec3c (see
+above).
 
-What was run for release 2.0: the first timing step on release 1.2's
-database at 937.5 ps; grade-a, the flow at 937.5 ps to global route in a
-development build; clean-10, the whole `make signoff` at 8b97499
-(synthesis, floorplan, grid, scan, placement, trees, routing, the ECO
-stage, the views, both sign-off runs with `--record` and the own checks);
-on clean-10's build at ae32d2d, the views again (they add `bpu_1066.sdc`,
-which came after 8b97499; every other view equals clean-10's but for the
-SPEF date line), `make signoff-release` (both configurations with `--release`), `make views-check` and its negative
-run, `make abstract-compare` against release 1.2's LEF and its negative
-run, `make top-timing` at both periods, `make port-slack`, `make power-ss`
-and `make power-ss-1066`, `make drop-map`, `make checks-negative` and
-`make checks-negative-routed` (every spoiled copy failed), `make
+What was run for release 2.1: the bench at both periods on the mended RTL,
+on release 2.0's RTL and on each half of the mend; sign-off's lock,
+design, bench, coverage and mutants checks on the new bench; clean-12, the
+whole `make signoff` at c6ac32f (synthesis, floorplan, grid, scan,
+placement, trees, routing, the ECO stage, the views, both sign-off runs
+with `--record` and the own checks); on clean-12's build, `make signoff-release` (both configurations with
+`--release`), `make views-check` and its negative run, `make top-timing`
+at both periods, `make port-slack`, `make power-ss` and `make
+power-ss-1066`, `make drop-map`, `make checks-negative` and `make
+checks-negative-routed` (every spoiled copy failed), `make
 netlist-diff-negative`, `flow/timing_classes.tcl` at SS and FF, and the
-layout picture; and CI (`.ci/run` on a fresh clone with an empty HOME: 708 s at 8b97499
-beside clean-10's first stages, 499 s at 5df40e0 on an idle machine). What was not run: the
-sign-off command's deck on the windows that its sample leaves out (it draws
-77 of 384; `--seed` draws others), the history loop check at 1066.6 ps
-(its limit stands at 937.5 ps), and a `make signoff` at the release commit
-itself, whose changes after 8b97499 touch the views, the test top, the
-documents and the records but no stage before the views.
+layout picture; and
+CI (`.ci/run` on a fresh clone of c6ac32f with an empty HOME, 435 s). What
+was not run: the sign-off command's deck on the windows that its sample
+leaves out (it draws 77 of 384; `--seed` draws others), the history loop
+check at 1066.6 ps (its limit stands at 937.5 ps), and `make
+abstract-compare`, because release 2.0's LEF is not on this machine (the
+abstract is held to the die and the pin plan by `make views-check`).
 
 Open:
-- Hold at FF is +10.9 ps in sign-off, against the closure plan's "about
+- Hold at FF is +5.4 ps in sign-off, against the closure plan's "about
   +10 ps" for the 4 to 6 ps that a chip's flat timing reads worse than the
-  block alone. The ECO's margin is 12 ps on its own extraction.
-- The worst setup path at 937.5 ps (+42.3 ps) ends at an SRAM's write
-  data, so it rests on the SRAM's typical-only Liberty. The worst port
-  paths keep +46.5 ps (redirect) and +47.3 ps (request).
+  block alone. The path is `redir_tag[1]` into
+  `u_history.redirect_select[11]`. The ECO stage gives a delay cell to
+  every endpoint under 12 ps on its own extraction before its route, and
+  this one read over that there.
+- The worst setup path at 937.5 ps (+27.1 ps) is the `req_ready` output.
+  The worst register-to-register path, +29.4 ps into
+  `u_history.global_index[48]`, is on the history loop.
+- The `!core_reset` term of `command_taken` changes nothing at the ports:
+  with the acknowledge kept in reset, a finished command is no longer
+  taken, and an unfinished one is taken again after the reset anyway. It
+  stands for the rule that the core takes no command in reset, and no
+  bench run can show it.
+- The ECO's route stopped twice on a pin without access (DRT-1231) before
+  it routed clean. `flow/eco_route.sh` allows four tries.
 - The Liberty models carry no OCV derate and give the block's port
-  timing from the clock at its registers: the placed test top reads 32 to
-  70 ps more setup slack and 15 to 45 ps more hold slack than the block's
-  own port timing (integration notes, Port timing). At 937.5 ps release
-  1.2's views passed the test top on the redirect ports (+11.9 ps) where
-  sign-off failed them (-57.9 ps).
+  timing from the clock at its registers, so the placed test top reads
+  more slack than the block's own port timing (integration notes, Port
+  timing).
 - The restore path is reported by the own history loop check and by
   `flow/timing_classes.tcl`, not by the stage reports of placement, the
   trees or global route.
-- The scaled wire values make the estimates before routing pessimistic
-  for setup (global route +28.3 ps, extracted +37.3 ps before the ECO in
-  clean-10) and optimistic for hold (-2.3 ps at global route, -11.0 ps
-  extracted).
+- The estimates before routing read setup +31.7 ps and hold +14.3 ps at
+  global route, where the ECO's extraction of the routed block then read
+  +16.3 and -0.1 ps, so they were optimistic for both in clean-12 (in
+  clean-10 they were pessimistic for setup).
 - Sign-off's routing check held the nets with a non-default rule (the
   clock trunk) to the LEF spacing, not to their rule's (its note).
 
