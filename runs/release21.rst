@@ -186,6 +186,48 @@ Sign-off
    scan_shift: PASS 16 chains, 11098 flops, 65 pattern bits out of each chain
    reset_x: PASS req_ready, pred_valid, ret_ready, csr_ack known from edge 8 of core_clk and 6 of csr_clk through 739 core cycles, data inputs unknown
 
+We timed the worst hold path at FF alone, one corner a session, on three
+sets of parasitics:
+
+.. list-table:: ``redir_tag[1]`` to ``u_history.redirect_select[11]``, hold
+   at FF (ps)
+   :header-rows: 1
+
+   * - database and parasitics
+     - ``input4707`` net (fF, slew ps)
+     - ``_54092_`` (AND3) delay
+     - slack
+   * - before the ECO, the ECO's extraction
+     - 13.8, 26.5
+     - 32.9
+     - +11.1
+   * - after the ECO's route, its extraction
+     - 12.1, 23.7
+     - 27.6
+     - +6.4
+   * - after the ECO's route, sign-off's FF parasitics
+     -
+     -
+     - +5.4
+
+The port buffer ``input4707`` drives both this AND gate and
+``u_history.redirect_tag[1]``, which got a delay cell. The delay cell's
+pin and the rerouted wire leave the buffer's net 1.7 fF lighter, its slew
+2.8 ps sharper, and the AND gate 5.3 ps faster, so the sibling endpoint
+lost the margin that the ECO had judged it by.
+
+The ECO had also judged it kinder than sign-off does. The port budgets
+count from a reference register that the SDC picks, with sign-off's
+``at_mean_arrival``, as the register nearest the mean clock arrival when the
+SDC is read. ``flow/eco.tcl`` reads the SDC before the extracted
+parasitics, so it picked ``g_bank[0].u_bank.hold[40]`` on unextracted clock
+latencies, where a session that reads the parasitics first picks
+``u_history.u_checkpoints.g_entry[0].data[125]``. Against the first the
+endpoint read +14.7 ps before the ECO, over its 12 ps margin, and against
+the second +10.9 ps, under it. The next layout's ECO should read the SDC
+after the parasitics and time again the endpoints that share a net with a
+new delay cell.
+
 The layout is a new run, so its margins moved against release 2.0's.
 Setup fell from +42.3 to +27.1 ps and now ends at the ``req_ready``
 output (530 ps budget), with the loop path into

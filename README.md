@@ -203,9 +203,14 @@ Open:
 - Hold at FF is +5.4 ps in sign-off, against the closure plan's "about
   +10 ps" for the 4 to 6 ps that a chip's flat timing reads worse than the
   block alone. The path is `redir_tag[1]` into
-  `u_history.redirect_select[11]`. The ECO stage gives a delay cell to
-  every endpoint under 12 ps on its own extraction before its route, and
-  this one read over that there.
+  `u_history.redirect_select[11]`. The ECO stage gave a delay cell to
+  `u_history.redirect_tag[1]`, a sibling load of the same port buffer,
+  which made the buffer's net lighter and this path 5.3 ps faster, after
+  the ECO had judged it over its 12 ps margin. It judged it at +14.7 ps
+  because `flow/eco.tcl` reads the SDC before the extracted parasitics, so
+  the port budgets' reference register is picked on unextracted clock
+  latencies; read after them, the endpoint is at +10.9 ps and gets a
+  delay cell ([release 2.1 record](runs/release21.rst)).
 - The worst setup path at 937.5 ps (+27.1 ps) is the `req_ready` output.
   The worst register-to-register path, +29.4 ps into
   `u_history.global_index[48]`, is on the history loop.
