@@ -226,7 +226,7 @@ latencies, where a session that reads the parasitics first picks
 endpoint read +14.7 ps before the ECO, over its 12 ps margin, and against
 the second +10.9 ps, under it. The next layout's ECO should read the SDC
 after the parasitics and time again the endpoints that share a net with a
-new delay cell.
+new delay cell. A trial of the first fix is below.
 
 The layout is a new run, so its margins moved against release 2.0's.
 Setup fell from +42.3 to +27.1 ps and now ends at the ``req_ready``
@@ -238,6 +238,50 @@ cell. The core clock's skew rose from 38 to 58 ps (own check; sign-off
 35.3 to 54.1 ps), between the early hold registers of ``g_bank[7]``
 (256.9 ps) and the late ``u_history`` index registers (314.6 ps). Every
 figure is within its limit.
+
+ECO trial on clean-12's routed database
+---------------------------------------
+
+We tried the two fixes on a copy of clean-12's ``6_final.odb``, rerunning
+only the ECO stage (extraction, repair, route, filler) and then sign-off's
+parasitics and slack checks (``signoff run signoff/bpu_1067.toml --only
+parasitics,slack``). The trial's change is ``runs/eco_trial.patch``,
+which is not part of the build: ``flow/eco.tcl`` reads the SDC after the
+extraction, and each hold endpoint gets the longest delay cell that its
+setup slack covers (``HB4xp67`` at 100 ps down to ``HB1xp67`` at 55 ps,
+each cell's SS delay with the derate and 25 ps of setup margin) in place
+of an ``HB4xp67`` or nothing.
+
+.. list-table:: ECO trial against clean-12 (ps)
+   :header-rows: 1
+
+   * - figure
+     - clean-12
+     - trial
+   * - hold endpoints under 12 ps before the ECO, delay cells added
+     - 48, 48
+     - 52, 52 (six of them ``HB2xp67`` or ``HB3xp67``)
+   * - ``redirect_select[11]`` before the ECO, its delay cell
+     - over 12 (+14.7), none
+     - +10.9, ``HB2xp67``
+   * - after the ECO's route, its extraction: setup at SS, hold at FF
+     - +26.2, +7.8
+     - +25.8, +7.7
+   * - sign-off: setup at SS, hold at FF
+     - +27.1, +5.4
+     - +26.6, +6.4
+   * - worst hold endpoint in sign-off
+     - ``redirect_select[11]``
+     - ``redirect_select[3]``
+
+The worst hold moved to another load of the same ``redir_tag[1]`` port
+buffer, ``redirect_select[3]``, which had read over the margin before the
+ECO and then lost it to the lighter net, so the trial gained only 1.0 ps.
+Delay cells at single endpoints can't hold this net. The next layout
+should delay the port net once, at the input buffer, ahead of the
+``redirect_select`` decode, or time again the loads that share a net with
+a new delay cell. Its route stopped twice on DRT-1231, on the same two pins
+as clean-12's, and the third try routed clean.
 
 Runs on clean-12's build
 ------------------------

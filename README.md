@@ -209,8 +209,13 @@ Open:
   the ECO had judged it over its 12 ps margin. It judged it at +14.7 ps
   because `flow/eco.tcl` reads the SDC before the extracted parasitics, so
   the port budgets' reference register is picked on unextracted clock
-  latencies; read after them, the endpoint is at +10.9 ps and gets a
-  delay cell ([release 2.1 record](runs/release21.rst)).
+  latencies; read after them, the endpoint is at +10.9 ps. A trial of the
+  ECO stage on clean-12's routed database with the SDC read after the
+  parasitics and shorter delay cells for endpoints with less setup to spare
+  (`runs/eco_trial.patch`, not in the build) gave +6.4 ps, the worst moving
+  to `redirect_select[3]`, another load of the same port buffer. The
+  port net needs one delay at its input buffer rather than cells at single
+  endpoints ([release 2.1 record](runs/release21.rst)).
 - The worst setup path at 937.5 ps (+27.1 ps) is the `req_ready` output.
   The worst register-to-register path, +29.4 ps into
   `u_history.global_index[48]`, is on the history loop.
