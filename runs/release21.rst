@@ -3,8 +3,16 @@ Release 2.1: the register handshake across a core reset
 
 Release 2.1 is release 2.0 with one RTL change in ``rtl/csr.sv``, laid out
 again by the same flow and signed off at both periods. This record covers
-the failing cases, the change, the clean run clean-12, the runs on its
-build and CI.
+the failing cases, the change, the clean run clean-12, an ECO trial on its
+routed database, the runs on its build and CI.
+
+Two other runs were stopped. clean-11, ``make signoff`` at ba4e43a (the
+RTL change alone), was stopped in detailed routing once the bench section
+below had been added, so that the clean run of record would judge it.
+clean-13, ``make signoff`` with the first ECO fix below, was stopped in
+global placement when the ECO's repair step alone, run on a copy of
+clean-12's database, showed that the worst endpoint would still get no
+delay cell.
 
 Cause and fix
 -------------
@@ -324,8 +332,9 @@ on the final database so that no stage was redone.
 CI
 --
 
-``.ci/run`` on a fresh clone of c6ac32f with an empty HOME passed in 435 s,
-beside clean-12's first stages.
+``.ci/run`` on a fresh clone with an empty HOME passed in 435 s at c6ac32f,
+beside clean-12's first stages, and in 480 s at ba9da17, the records
+commit, beside the release runs, and in 357 s at d5214d4, the ECO trial's records commit, on an otherwise idle machine.
 
 Not run
 -------

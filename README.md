@@ -192,7 +192,7 @@ power-ss-1066`, `make drop-map`, `make checks-negative` and `make
 checks-negative-routed` (every spoiled copy failed), `make
 netlist-diff-negative`, `flow/timing_classes.tcl` at SS and FF, and the
 layout picture; and
-CI (`.ci/run` on a fresh clone of c6ac32f with an empty HOME, 435 s). What
+CI (`.ci/run` on a fresh clone with an empty HOME: 435 s at c6ac32f, 480 s at ba9da17, 357 s at d5214d4). What
 was not run: the sign-off command's deck on the windows that its sample
 leaves out (it draws 77 of 384; `--seed` draws others), the history loop
 check at 1066.6 ps (its limit stands at 937.5 ps), and `make
